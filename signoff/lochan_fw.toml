@@ -23,7 +23,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_timebase.tb_count_q", "u_timebase.tb_running_q"]
+from = ["u_timebase.tb_gray_q", "u_timebase.tb_running_q"]
 reason = "Gray-coded seconds count and running flag from clk_tb; each bit has its own two-flop synchronizer and the count passes a three-cycle stability filter"
 
 [[crossing]]
@@ -47,3 +47,8 @@ reason = "scan inputs are read only once the chains are stitched"
 what = "constant_output"
 names = ["scan_out"]
 reason = "scan outputs are tied low until the chains are stitched"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the clk_tb tree to the clk_core tree"

@@ -1,0 +1,167 @@
+include flow/config.mk
+
+export QT_QPA_PLATFORM := offscreen
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS := yosys -q
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+
+# STAGE KEYS
+# A stage is keyed by the content of its inputs and the values of its settings, and each key
+# carries the key of the stage before, so that dates never decide what is rebuilt.
+stage_key = $(firstword $(shell (cat $(1); echo '$(2)') | sha1sum))
+
+SYNTH_KEY := $(call stage_key,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl,$(DESIGN) $(SLOW_LIBS) $(CLOCK_PERIOD_PS) $(DONT_USE) $(TIEHI_CELL) $(TIELO_CELL) $(MIN_BUFFER_CELL))
+SCAN_KEY := $(call stage_key,flow/load.tcl flow/scan.tcl,$(SYNTH_KEY) $(TECH_LEF) $(CELL_LEFS) $(THREADS))
+FLOORPLAN_KEY := $(call stage_key,flow/load.tcl flow/floorplan.tcl flow/check.tcl,$(SCAN_KEY))
+PDN_KEY := $(call stage_key,flow/load.tcl flow/pdn.tcl,$(FLOORPLAN_KEY))
+PLACE_KEY := $(call stage_key,flow/load.tcl flow/place.tcl $(FUNC_SDC),$(PDN_KEY) $(SET_RC_TCL) $(PLACE_DENSITY) $(TIMING_DRIVEN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+STITCH_KEY := $(call stage_key,flow/load.tcl flow/stitch.tcl,$(PLACE_KEY) $(TIEHI_CELL) $(MIN_BUFFER_CELL))
+CTS_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/cts.tcl flow/trunk_plan.tcl $(FUNC_SDC),$(STITCH_KEY) $(CTS_INPUT) $(FAST_LIBS) $(HOLD_MARGIN) $(SETUP_MARGIN))
+GRT_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/grt.tcl $(FUNC_SDC),$(CTS_KEY) $(LAYER_ADJUSTMENTS))
+ROUTE_KEY := $(call stage_key,flow/load.tcl flow/route.tcl,$(GRT_KEY) $(FILL_CELLS))
+FINAL_KEY := $(call stage_key,flow/load.tcl flow/final.tcl,$(ROUTE_KEY))
+GDS_KEY := $(call stage_key,$(KLAYOUT_TECH),$(FINAL_KEY) $(CELL_GDS) $(SRAM_GDS) $(CELL_LEFS))
+VIEWS_KEY := $(call stage_key,flow/load.tcl flow/views.tcl flow/sta.tcl $(FUNC_SDC) $(SHIFT_SDC),$(FINAL_KEY) $(RCX_RULES) $(FAST_LIBS))
+
+# Runs a stage with its time and log, and leaves the stamp of its key.
+define run_stage
+	@mkdir -p $(LOGS) $(BUILD)/reports $(STAMPS)
+	@rm -f $(STAMPS)/$(1).*
+	/usr/bin/time -f '$(1) %e s' -o $(LOGS)/$(1).time sh -c '$(2)'
+	@cat $(LOGS)/$(1).time
+	@touch $(STAMPS)/$(1).$(3)
+endef
+
+.PHONY: synth scan floorplan pdn place stitch cts grt route final gds views clock-checks clock-checks-bad power-sources signoff constraints check check-damaged flow-ci clean ci
+
+# STAGES
+synth: $(STAMPS)/synth.$(SYNTH_KEY)
+$(STAMPS)/synth.$(SYNTH_KEY):
+	$(call run_stage,synth,$(YOSYS) -l $(LOGS)/1_synth.log -c flow/synth.tcl,$(SYNTH_KEY))
+
+scan: $(STAMPS)/scan.$(SCAN_KEY)
+$(STAMPS)/scan.$(SCAN_KEY): $(STAMPS)/synth.$(SYNTH_KEY)
+	$(call run_stage,scan,$(OPENROAD) -log $(LOGS)/2_scan.log flow/scan.tcl,$(SCAN_KEY))
+
+floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+$(STAMPS)/floorplan.$(FLOORPLAN_KEY): $(STAMPS)/scan.$(SCAN_KEY)
+	$(call run_stage,floorplan,$(OPENROAD) -log $(LOGS)/3_floorplan.log flow/floorplan.tcl && CHECK_ODB=$(BUILD)/3_floorplan.odb $(OPENROAD) -log $(LOGS)/3_floorplan_check.log flow/check.tcl,$(FLOORPLAN_KEY))
+
+pdn: $(STAMPS)/pdn.$(PDN_KEY)
+$(STAMPS)/pdn.$(PDN_KEY): $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+	$(call run_stage,pdn,$(OPENROAD) -log $(LOGS)/4_pdn.log flow/pdn.tcl,$(PDN_KEY))
+
+place: $(STAMPS)/place.$(PLACE_KEY)
+$(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/pdn.$(PDN_KEY)
+	$(call run_stage,place,$(OPENROAD) -log $(LOGS)/5_place.log flow/place.tcl,$(PLACE_KEY))
+
+stitch: $(STAMPS)/stitch.$(STITCH_KEY)
+$(STAMPS)/stitch.$(STITCH_KEY): $(STAMPS)/place.$(PLACE_KEY)
+	$(call run_stage,stitch,$(OPENROAD) -log $(LOGS)/5_1_stitch.log flow/stitch.tcl,$(STITCH_KEY))
+
+cts: $(STAMPS)/cts.$(CTS_KEY)
+$(STAMPS)/cts.$(CTS_KEY): $(STAMPS)/stitch.$(STITCH_KEY)
+	$(call run_stage,cts,$(OPENROAD) -log $(LOGS)/6_cts.log flow/cts.tcl,$(CTS_KEY))
+
+grt: $(STAMPS)/grt.$(GRT_KEY)
+$(STAMPS)/grt.$(GRT_KEY): $(STAMPS)/cts.$(CTS_KEY)
+	$(call run_stage,grt,$(OPENROAD) -log $(LOGS)/7_grt.log flow/grt.tcl,$(GRT_KEY))
+
+route: $(STAMPS)/route.$(ROUTE_KEY)
+$(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/grt.$(GRT_KEY)
+	$(call run_stage,route,$(OPENROAD) -log $(LOGS)/8_route.log flow/route.tcl,$(ROUTE_KEY))
+
+final: $(STAMPS)/final.$(FINAL_KEY)
+$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+	$(call run_stage,final,$(OPENROAD) -log $(LOGS)/9_final.log flow/final.tcl,$(FINAL_KEY))
+
+# The .lyt names its LEF files relative to the folder of the DEF that it streams.
+gds: $(STAMPS)/gds.$(GDS_KEY)
+$(STAMPS)/gds.$(GDS_KEY): $(STAMPS)/final.$(FINAL_KEY)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(BUILD)/klayout.lyt \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+	$(call run_stage,gds,GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/10_gds.log 2>&1,$(GDS_KEY))
+
+# Each corner's views, and each mode's timing at that corner, come from a session that has only
+# that corner loaded.
+views: $(STAMPS)/views.$(VIEWS_KEY)
+$(STAMPS)/views.$(VIEWS_KEY): $(STAMPS)/final.$(FINAL_KEY)
+	$(call run_stage,views,for corner in slow fast; do CORNER=$$corner $(OPENROAD) -log $(LOGS)/11_views_$$corner.log flow/views.tcl || exit 1; for mode in func shift; do MODE=$$mode SDC=constraints/$$mode.sdc CORNER=$$corner $(OPENROAD) -log $(LOGS)/11_sta_$${mode}_$$corner.log flow/sta.tcl || exit 1; done; done,$(VIEWS_KEY))
+
+# IR-DROP FEEDS
+power-sources: pdn
+	$(OPENROAD) -log $(LOGS)/power_sources.log flow/power_sources.tcl
+
+# CLOCK CHECKS
+# Each reads the routed database at the slow corner with its extracted parasitics.
+CLOCK_CHECKS := flow/clock_insertion.tcl flow/clock_skew.tcl flow/clock_gate_share.tcl flow/clock_trunk.tcl
+
+clock-checks: views
+	@for check in $(CLOCK_CHECKS); do \
+	  echo "$$check"; \
+	  CLOCK_ODB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/views/$(DESIGN)_slow.spef TRUNK_PLAN=flow/trunk_plan.tcl \
+	    $(OPENROAD) -log $(LOGS)/$$(basename $$check .tcl).log $$check || exit 1; \
+	done
+
+# Every check must fail on a damaged copy of the routed design (one flop behind a long delay
+# chain, a third of the gated flops moved onto the trunk), and the trunk check also on a plan
+# with one wrong target.
+clock-checks-bad: views
+	@mkdir -p $(BUILD)/damaged
+	$(OPENROAD) -log $(LOGS)/clock_damage.log flow/clock_damage.tcl
+	@for check in $(CLOCK_CHECKS); do \
+	  if CLOCK_ODB=$(BUILD)/damaged/final.odb CLOCK_SPEF=$(BUILD)/views/$(DESIGN)_slow.spef TRUNK_PLAN=flow/trunk_plan.tcl \
+	      $(OPENROAD) -log $(LOGS)/damaged_$$(basename $$check .tcl).log $$check; then \
+	    echo "$$check passed on the damaged copy"; exit 1; \
+	  else \
+	    echo "$$check failed on the damaged copy, as it must"; \
+	  fi; \
+	done
+	@if CLOCK_ODB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/views/$(DESIGN)_slow.spef TRUNK_PLAN=tests/cases/trunk_plan_wrong.tcl \
+	    $(OPENROAD) -log $(LOGS)/wrong_plan_clock_trunk.log flow/clock_trunk.tcl; then \
+	  echo "flow/clock_trunk.tcl passed on the wrong plan"; exit 1; \
+	else \
+	  echo "flow/clock_trunk.tcl failed on the wrong plan, as it must"; \
+	fi
+
+# SIGN-OFF
+# From a clean checkout this builds every stage, then runs the sign-off command and the
+# project's own clock checks, and fails if any of them fails.
+signoff: gds views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) clock-checks clock-checks-bad || status=1; \
+	exit $$status
+
+# CHECKS
+constraints: place
+	MODE=func SDC=$(FUNC_SDC) $(OPENROAD) -log $(LOGS)/constraints_func.log flow/constraints.tcl
+	MODE=shift SDC=$(SHIFT_SDC) $(OPENROAD) -log $(LOGS)/constraints_shift.log flow/constraints.tcl
+
+check: place
+	CHECK_ODB=$(BUILD)/5_place.odb $(OPENROAD) -log $(LOGS)/check.log flow/check.tcl
+
+# The check must fail on a copy of the placed design with one macro turned to a wrong orientation.
+check-damaged: place
+	@mkdir -p $(BUILD)/damaged
+	$(OPENROAD) -log $(LOGS)/damage.log flow/damage.tcl
+	@if CHECK_ODB=$(BUILD)/damaged/5_place.odb $(OPENROAD) -log $(LOGS)/check_damaged.log flow/check.tcl; then \
+	  echo "check passed on the damaged copy"; exit 1; \
+	else \
+	  echo "check failed on the damaged copy, as it must"; \
+	fi
+
+flow-ci: place constraints check check-damaged
+
+clean:
+	rm -rf $(BUILD)
+
+# CONTINUOUS INTEGRATION
+# The test command. The sign-off command judges the lock, the design, the bench and its mutants,
+# the flow runs through placement with its own checks, and the sign-off command then holds the
+# placed database's constraints to the specification.
+ci: flow-ci
+	python3 tests/test_model.py
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_place.odb --out build/signoff/ci_early

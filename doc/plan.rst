@@ -1,0 +1,1376 @@
+==============
+Lochan-FW plan
+==============
+
+Lochan-FW is the SOME/IP service-discovery pinhole firewall of the zonal
+gateway. It taps every frame that the switch core admits on a 128-bit stream,
+returns one verdict per frame in frame order, and learns from the SD messages
+that pass which flows to open. We sign it off flat in IHP SG13G2 as one level,
+``lochan_fw``, at 125 MHz, with about 31,000 cells and ten SRAM macros. The
+behaviour at the ports and registers is specified in the Lochan-FW interface
+specification. This plan holds the structure, the clocking, the floorplan, the
+power grid and the test plan, and it is kept up to date as the block changes.
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Level, top module, sign-off configuration
+     - ``lochan_fw``, ``signoff/lochan_fw.toml``, locked limits in
+       ``signoff/lochan_fw.limits.toml``
+   * - Clocks (SDC names)
+     - ``clk_core`` 8.0 ns on port ``clk_core``, ``clk_tb`` 40.0 ns on port
+       ``clk_tb``, ``clk_scan`` 40.0 ns on both clock ports in shift mode
+   * - Modes
+     - ``func`` (main) and ``shift`` (scan shift, ``scan_en`` = 1, every clock
+       gate forced on)
+   * - Corners
+     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+   * - Resets
+     - ``rst_core_n``, ``rst_tb_n``, active low, asserted asynchronously and
+       released through a synchronizer of their own clock
+   * - Port prefixes
+     - ``tap_`` stream tap, ``verdict_`` verdict, ``report_`` report stream,
+       ``tb_`` time base, ``scan_`` test
+   * - Top parameter
+     - ``STASH_DEPTH``, 4 (4 to 12 accepted; set from the first synthesis, see ``runs/``)
+
+Targets
+=======
+
+Timing targets hold at the slow corner (1.08 V, 125 C) with 5% OCV, and hold
+is checked at the fast corner as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Setup and hold in ``func`` and ``shift``
+     - no violation
+     - sign-off
+   * - Clock uncertainty
+     - setup 0.24 ns, hold 50 ps
+     - set in the constraints
+   * - ``clk_core`` insertion delay to every sink, SRAM clock pins included
+     - 3.0 ns
+     - our clock script
+   * - ``clk_core`` skew over the registers
+     - 0.6 ns
+     - our clock script
+   * - Share of ``clk_core`` flops behind regional gates
+     - 75% or more, behind 4 to 8 gates
+     - our clock script
+   * - Routed gate latency against the trunk plan
+     - within 150 ps
+     - our clock script
+   * - Outline
+     - 3:2 rectangle, long side east-west, fixed at RTL freeze from 52%
+       utilization
+     - floorplan check
+   * - Signal and supply layers
+     - Metal1 to Metal5 for signals, TopMetal1 for the grid, no TopMetal2
+     - floorplan check
+   * - Static IR drop
+     - 3% per rail
+     - sign-off
+   * - Lookup rate
+     - 31.25 per us or more
+     - testbench, workload run
+   * - Verdict latency
+     - 14 cycles or less
+     - testbench, workload run
+
+No figure in this plan is a measured result. Figures from the flow and the
+testbench are recorded in ``runs/``.
+
+Units and clock regions
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 12 42
+
+   * - Unit
+     - Modules
+     - Region
+     - Job
+   * - Header parser
+     - ``lochan_parser``
+     - parse
+     - Registers each beat, finds the EtherType past an optional tag, extracts
+       the IPv4 fields, classifies the frame and builds the 109-bit key.
+       Steers SD frames to the SD engine and configuration frames to the
+       configuration unit. Its input registers and ``tap_tready`` are ungated.
+   * - Lookup and verdict
+     - ``lochan_lookup``, ``lochan_verdict_queue``
+     - lookup
+     - Hashes the key for both ways, waits for the lookup slot, compares the
+       two rows, the stash and the entry in flight, and queues the verdict in
+       frame order. The verdict output register is ungated.
+   * - Pinhole ways
+     - ``lochan_ph_way`` (two), each with ``lochan_sram_512x128``
+     - insert
+     - Multiplexes the slot owners onto the macros and holds the row
+       register.
+   * - Pinhole table controller
+     - ``lochan_ph_ctrl``
+     - insert
+     - The only writer of the pinhole table. Serializes inserts, refreshes,
+       deletes, kick-out moves, aging clears and the table clear, and holds
+       the stash and the entry in flight.
+   * - SD engine
+     - ``lochan_sd_engine`` and its sub-modules, ``lochan_sram_256x128``
+     - sd
+     - Writes SD frames into the circular SD buffer, keeps the message queue,
+       walks entries and options, and sends requests to the offer and pinhole
+       controllers.
+   * - Offer table
+     - ``lochan_offer_ctrl``, ``lochan_offer_way`` (two)
+     - offer
+     - Lookup, add, overwrite and delete of offers.
+   * - Aging
+     - ``lochan_aging`` (one per table)
+     - ungated
+     - Scans both ways of a table in the aging slot and hands expired rows to
+       their controller.
+   * - Configuration, counters, report
+     - ``lochan_config``, ``lochan_counters``, ``lochan_report``
+     - stats
+     - Decodes configuration frames, holds the registers and the sixteen
+       counters, and queues report messages. The report output register is
+       ungated.
+   * - Time base
+     - ``lochan_timebase``
+     - clk_tb, ungated
+     - Registers the count on ``clk_tb``, synchronizes and filters it, and
+       keeps ``now``, the reference, the prescaler and the lost-time state.
+   * - Top
+     - ``lochan_fw``
+     - ungated
+     - Ports, reset synchronizers, slot counter, the six enable flops and
+       gates.
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``lochan_sram_512x128``, ``lochan_sram_256x128``, ``lochan_clock_gate``,
+``lochan_sync2`` and ``lochan_reset_sync``. Shared constants and the hash
+functions are in the package ``lochan_pkg``.
+
+Data flow
+---------
+
+* The parser feeds one descriptor per frame to the lookup (key, class, and
+  the default policy sampled for the frame). The lookup queues verdicts in
+  frame order.
+* SD frames go beat by beat from the parser to the SD engine, which has no
+  backpressure and drops whole messages instead. The SD engine sends offer
+  requests to the offer controller and pinhole requests to the pinhole
+  controller.
+* Configuration fields go from the parser to the configuration unit, which
+  sends static adds and deletes to the pinhole controller and its reports to
+  the report queue.
+* Both controllers send insertion failures to the report queue. The time base
+  sends time steps and lost time to it.
+* ``now`` is a level that all units read.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Count
+     - Macro
+     - Use
+   * - 4
+     - RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 x 191.34 um)
+     - Pinhole ways 0 and 1, each 512 rows of 128 bits in a low and a high
+       macro at one address
+   * - 4
+     - RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 x 118.78 um)
+     - Offer ways 0 and 1, each 256 rows of 128 bits
+   * - 2
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - SD buffer, 256 rows of 128 bits
+
+The wrappers tie the BIST inputs low and ``A_DLY`` high as the datasheet asks,
+and they tie the bit mask high because each write is a full row. Read data go
+straight from ``A_DOUT`` into a register beside the macro's pins, with no logic
+between them, because the clock-to-data time of the 512x64 macro at the slow
+corner is about 6.5 ns.
+
+The SD buffer is one circular buffer of 256 rows with a queue of 16 messages.
+Two fixed 2 KB slots would hold two messages however short they are, while a
+burst from the ten ports brings ten at once. The circular buffer holds up to 16
+messages within its 4 KB. The parser writes with priority and the SD engine
+reads in the other cycles.
+
+Pinhole ways and slots
+======================
+
+Each pinhole way runs a four-cycle frame on its single port. ``slot[1:0]`` is
+an ungated counter in the top, reset to 0 and incremented every cycle. Slot s
+is a cycle in which ``slot`` equals s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Slot
+     - Pinhole ways
+     - Offer ways
+   * - 0
+     - Lookup read of both ways at the hashed rows
+     - Controller
+   * - 1
+     - Controller
+     - Controller
+   * - 2
+     - Aging read, the same row in both ways
+     - Aging read
+   * - 3
+     - Controller
+     - Controller
+
+During the table clear after a core reset the controllers own all slots and
+write one row per cycle in each way. One lookup every four cycles gives
+31.25 M lookups/s, which is one 64-byte frame (four beats) every four cycles.
+A frame with no lookup still takes its slot, so verdicts stay in order.
+
+Row register timing
+-------------------
+
+An access presented in slot s is sampled by the macros at the edge that ends
+slot s. Its data are on ``A_DOUT`` during slot s+1 and enter the row register
+at the edge that ends slot s+1, so the row register holds them during slot
+s+2 and keeps them until the next read arrives. The row register is clocked by
+the insert gate, which opens at the edge after each read. Extra loads are
+harmless because ``A_DOUT`` holds the last read. All owners of a way present
+registered address and control, and the way multiplexes them by slot.
+
+* A controller read in slot 1 is in the row register during slot 3, and the
+  controller writes that row in slot 3 of the same frame.
+* A controller read in slot 3 is in the row register during slot 1 of the next
+  frame, and the write goes in that slot 1.
+* The write in slot 3 depends on the row read in slot 1. The liveness and
+  static test of that row and the write enable therefore form one path from
+  the row register to the macro pins within a cycle (see SRAM timing).
+* A kick-out chain alternates between the ways, so one way can write in a
+  slot while the other reads, and a chain makes about one move every two
+  cycles.
+
+Lookup snapshot
+---------------
+
+The lookup address is registered at E5 and presented in the next slot 0. At
+the edge that ends that slot 0 the macros sample the address, and the lookup
+registers its compare of the key with all stash entries and the entry in
+flight. The rows arrive in slot 2, and the row compare is registered at its
+end.
+
+The controller moves an entry only at an edge that ends slot 1 or slot 3, and
+in the same edge as the macro write that places it. At each edge that ends a
+slot 0, each live entry that the controller owns is therefore in its macro
+row, in a stash register or in the in-flight register. The RTL asserts this
+invariant.
+
+Aging reads
+-----------
+
+The aging scanner reads one row of both ways in slot 2 and tests it during the
+following slot 0. An expired learned row becomes a pending clear with the
+controller through a handshake. The scanner holds its position while a result
+waits. Its result, and any clear still pending for that row, are discarded
+when ``write_strobe`` of that way hits the row at any edge after the read,
+because the row may then hold a new or moved entry. The RTL asserts that no
+aging clear writes a row that the controller wrote after the scan read it.
+
+Kick-out and stash
+------------------
+
+The controller runs the insertion procedure of the interface specification.
+A chain is bounded at 16 moves, a static row is never a victim, and an entry
+whose homes are both static goes to the stash. An entry is dropped, counted
+and reported only when the stash is full. Stash depth sets the insertion
+success at high fill, not the throughput.
+
+Verdict latency
+===============
+
+Edge En ends cycle n-1, so the first beat, which transfers in cycle 0, enters
+the input register at E1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Step
+   * - E1 to E3
+     - Beats 0 to 2 enter the input register. The ports lie in beat 2 with or
+       without a tag.
+   * - E4
+     - Key and class registered
+   * - E5
+     - Hash and slot-aligned address registered
+   * - E5 + w
+     - Wait of w = 0 to 3 cycles for the lookup slot
+   * - E6 + w
+     - Macros sample the address, stash and in-flight compares registered
+   * - E7 + w
+     - Rows registered beside the macros
+   * - E8 + w
+     - Row compare registered
+   * - E9 + w
+     - Verdict registered on the port
+
+The worst case is E12, and the verdict is valid in cycle 12, two cycles inside
+the limit of 14. The hash is a 13-input XOR per row bit (four levels of XOR2).
+The compare after each registered read is a 109-bit equality with the
+liveness test beside it, about 3 ns of logic plus the wire across the channel.
+A register-to-register path at the slow corner has about 6.7 ns after
+uncertainty, setup, clock-to-Q and OCV on the clock.
+
+Verdict backpressure is absorbed by the verdict queue, which holds all frames
+in flight. ``tap_tready`` falls only in reset, during the table clear, when
+that queue could overflow, or when short frames arrive faster than one every
+four cycles.
+
+Time base and the clock crossing
+================================
+
+``clk_tb`` clocks only the time-base register, the tb-running flag and the
+``clk_tb`` reset synchronizer, all near the south pins. The registered Gray
+count and the flag are the one asynchronous crossing. Each bit enters a
+``lochan_sync2`` on ``clk_core``, and the count then passes the three-cycle
+stability filter and the Gray decoder before it reaches the reference and
+``now`` logic.
+
+We declare no clock group between ``clk_tb`` and ``clk_core``. An asynchronous
+clock group only removes the crossing from the timing reports. It says nothing
+about whether a synchronizer is there, whether the bus is coherent, or whether
+separately synchronized signals meet again (*STA and Clock Domain Crossings*,
+section "What STA Cannot Check"). Without a group, any unintended path between
+the two clocks stays in the reports as a violation. The crossing is safe for
+these reasons:
+
+* Each bit ends in a two-flop synchronizer, which gives its first flop a full
+  ``clk_core`` cycle to resolve (*Clock Domain Crossing (CDC)*, section "The
+  two-flop synchronizer (single bit)").
+* The count is Gray-coded, so a normal advance changes one bit and each sample
+  is either the old or the new count (*Clock Domain Crossing (CDC)*, section
+  "Crossing multi-bit buses").
+* A time step can change many bits at once. The filter accepts only a value
+  seen in three consecutive cycles, and a mix of old and new bits lasts at
+  most two cycles. A value that the count did not have cannot reach ``now``.
+* The paths from the registered count and flag to their first synchronizer
+  flops are bounded by ``set_max_delay -ignore_clock_latency`` of one
+  ``clk_core`` period (8.0 ns), and their hold is not checked. The bound keeps
+  the arrivals of all bits within one cycle of each other, which the filter
+  relies on (*STA and Clock Domain Crossings*, section "Using the Constraints
+  for Crossings").
+* The flag and the count are synchronized separately and meet in the
+  reference logic. The reference is taken only from a value that the filter
+  accepted from samples taken after the flag rose, so their relative timing
+  cannot produce a wrong reference.
+
+The structural crossing check of sign-off confirms that the crossing ends at
+synchronizers with no logic in front of them, which timing analysis cannot do
+(*Clock Domain Crossing (CDC)*, section "CDC verification is not STA").
+
+The tb-running flag and the lost-time rule keep ``now`` moving while the time
+base is stopped or in reset. ``now`` holds for two prescaler ticks and then
+advances once per tick, so a long time-base reset ages pinholes as a stopped
+count does.
+
+Resets
+======
+
+Each reset pin enters a ``lochan_reset_sync`` of its own clock, which asserts
+asynchronously and releases after two edges. While ``scan_en`` is high the
+wrapper's multiplexer takes the internal reset from the pin, so that a pattern
+shifted through the two synchronizer flops never resets the chains.
+
+* ``rst_core_n`` alone resets all ``clk_core`` registers. After the release
+  the controllers clear both tables in 512 cycles with ``tap_tready`` low.
+* ``rst_tb_n`` alone resets the time-base register and the flag. The core
+  keeps its state and traffic.
+* The tap has no start-of-frame marker and the verdict port no tag. The
+  integration rule is therefore that ``rst_core_n`` also resets the switch
+  core's tap and verdict logic and the CPU port's report receiver.
+
+Flops that hold control state, and all output flops, reset on the
+synchronized reset. Wide data registers that are always written before use
+have no reset.
+
+Clock structure
+===============
+
+The clock enters at the south-west corner. A hand-placed trunk runs from the
+port east along the south edge to the seam between the logic column and the
+SRAM column, then north along the seam, with one branch east into each SRAM
+channel. Trunk buffers stand along the logic column's east edge, because the
+20 um seam is macro halo.
+
+Six regional gates (``sg13g2_slgcp_1`` in ``lochan_clock_gate``, with ``SCE``
+tied to ``scan_en``) hang from the trunk, one per region. A gate of a channel
+region sits at the middle of its channel branch, and a gate of a logic-column
+region sits on a short spur at the middle of its region. The gates carry all
+``clk_core`` flops except these, which hang from ungated taps of the trunk:
+
+* the parser's input register and ``tap_tready``,
+* the verdict and report output registers,
+* the slot counter and the six enable flops,
+* the synchronizers, the time-base logic and the aging scanners,
+* the reset synchronizers.
+
+These come to about 500 flops. With an estimated 8,600 flops in all, about
+94% sit behind the gates against the required 75%. The share is counted from
+the first synthesis (see ``runs/``). No other clock gate is inferred, and
+enables inside a region are data-path multiplexers.
+
+At idle the insert and offer gates still open one cycle in four, because the
+aging reads load the row registers.
+
+Enable rules
+------------
+
+A gated flop captures at edge k+1 only if its region's ``clock_enable`` is 1
+in cycle k. ``clock_enable`` is the enable flop's output, and that flop loads
+``enable_next`` computed in cycle k-1. A region must therefore predict one
+cycle early. The modules follow these rules:
+
+* Gating only suppresses edges at which, with the clock running, no register
+  of the region would change. The function is the same as with all enables
+  tied to 1, which is what shift mode does.
+* ``enable_next`` is high when a register of the region will change at the
+  edge after next. It collects the region's busy state now and next, each
+  pending valid from another region (taken before its AND), and the
+  ``enable_next`` of each region whose pulses this region samples without a
+  handshake.
+* Each valid or event pulse that leaves a gated region is ANDed with the
+  source region's ``clock_enable``, and each ready that leaves it with the
+  receiving region's ``clock_enable``. A transfer then happens only at an
+  edge at which both sides are clocked. Handshakes from ungated logic need no
+  AND.
+* Each module exports its own ``enable_next`` term, and the top forms the
+  region enables from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Region
+     - ``enable_next`` in the top
+   * - parse
+     - parser term
+   * - lookup
+     - lookup term, parse term
+   * - insert
+     - pinhole controller term, both ways' ``read_issued``, lookup term
+   * - sd
+     - SD term, parse term
+   * - offer
+     - offer term (its ways' reads one cycle early included), SD term
+   * - stats
+     - configuration, counter and report terms, the terms of all other
+       region (the counters sample their event pulses), and a pending time
+       event
+
+Enable timing
+-------------
+
+Each enable flop is placed beside its gate, and its output goes to ``GATE``
+through a short wire with no logic. The decode sits in front of the enable
+flop, where it has a full register-to-register cycle. The enable flop itself
+is an ungated register. The skew limit keeps it near the register latency of
+about 2.6 ns, while its gate's clock arrives at about 1.3 ns. The enable path
+therefore loses the gate's 1.3 ns latency advantage from its cycle, and it
+still meets setup against its own gate's clock arrival with a wide margin and
+no exception.
+
+.. list-table:: Enable path at the slow corner
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Setup (ns)
+     - Hold (ns)
+   * - Enable flop clock 2.60, late 5% for setup, early 5% for hold
+     - 2.73
+     - 2.47
+   * - Clock to Q and wire (0.45 and 0.10 late, 0.27 and 0 early)
+     - 0.55
+     - 0.27
+   * - Arrival at ``GATE``
+     - 3.28
+     - 2.74
+   * - Gate clock 1.30, early 5% plus one period for setup, late 5% for hold
+     - 9.24
+     - 1.37
+   * - ``GATE`` setup 0.26 and uncertainty 0.24, or hold 0.19 and 0.05
+     - 8.74
+     - 1.61
+   * - Slack
+     - about +5.5
+     - about +1.1
+
+Trunk plan
+==========
+
+The trunk plan gives a target latency at the slow corner for each regional
+gate and SRAM clock pin, written before clock tree synthesis. We derive
+it from the trunk length to each sink with about 0.16 ns per repeater stage
+every 500 um (a ``sg13g2_buf_16`` driving 500 um of clock wire and the next
+stage) and 0.20 ns from the port through the first stage. Positions are core
+coordinates in um, with the clock pin at (-30, 10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 10 16 16
+
+   * - Sink
+     - Position
+     - Trunk length (um)
+     - Stages
+     - Estimate (ns)
+     - Target (ns)
+   * - Gate lookup
+     - 720, 350
+     - 1,090
+     - 3
+     - 0.68
+     - 1.30
+   * - Gate parse
+     - 365, 800
+     - 1,895
+     - 4
+     - 0.84
+     - 1.30
+   * - Gate insert
+     - 1,545, 351
+     - 1,916
+     - 4
+     - 0.84
+     - 1.30
+   * - Gate offer
+     - 1,545, 922
+     - 2,487
+     - 5
+     - 1.00
+     - 1.30
+   * - Gate stats
+     - 365, 1,380
+     - 2,475
+     - 5
+     - 1.00
+     - 1.30
+   * - Gate sd
+     - 1,545, 1,266
+     - 2,831
+     - 6
+     - 1.16
+     - 1.30
+   * - Pinhole macro ``A_CLK`` (8 pins)
+     - pinhole channel edges
+     -
+     -
+     -
+     - 2.10
+   * - Offer and SD macro ``A_CLK`` (6 pins)
+     - offer and SD channel edges
+     -
+     -
+     -
+     - 2.30
+   * - Registers
+     - everywhere
+     -
+     -
+     -
+     - 2.60
+
+All gates get the same target, 0.14 ns above the farthest gate's estimate,
+and the trunk script pads the nearer branches with delay stages. The local
+tree under each gate (the gate, a ``sg13g2_buf_16`` and two or three buffer
+levels) then takes the registers to about 2.6 ns. The SRAM clock pins come
+0.5 ns (pinhole) and 0.3 ns (offer and SD) before the registers that capture
+their data, so that the read path gains that time and the SRAM input hold
+shrinks. The pinhole macros get the earlier clock because their read path is
+the tighter one.
+
+The limits are 3.0 ns of insertion delay to every sink, SRAM pins included,
+0.6 ns of skew over the ``clk_core`` registers, and routed gate latency within
+150 ps of its target. With registers at 2.6 ns and 0.6 ns of skew the latest
+register arrives at 2.9 ns, which leaves 0.1 ns of the insertion budget. Our
+clock script measures all four figures and also reports the skew with the
+SRAM pins included, which the early SRAM clocks raise to at least 0.5 ns by
+design. The hand-off trunk plan lists the planned and routed latencies side by
+side.
+
+SRAM timing
+===========
+
+The figures below are at the slow corner with 5% OCV and without common path
+pessimism removal. The clock-to-data times are taken from the kit's Liberty at
+0.2 ns clock slew and 10 fF load.
+
+.. list-table:: Read path, ``A_DOUT`` to row register
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Item (ns)
+     - 512x64, clock at 2.10
+     - 512x64, clock at 2.60
+     - 256x64, clock at 2.30
+   * - SRAM clock, late 5%
+     - 2.21
+     - 2.73
+     - 2.42
+   * - Clock to ``A_DOUT`` (6.50 or 5.24), late 5%
+     - 6.83
+     - 6.83
+     - 5.50
+   * - Wire to the row register
+     - 0.05
+     - 0.05
+     - 0.05
+   * - Arrival
+     - 9.08
+     - 9.61
+     - 7.97
+   * - Row register clock 2.60 early 5%, plus one period
+     - 10.47
+     - 10.47
+     - 10.47
+   * - Setup 0.34 and uncertainty 0.24
+     - 9.89
+     - 9.89
+     - 9.89
+   * - Slack
+     - +0.81
+     - +0.29
+     - +1.92
+
+The SRAM inputs have large hold times at the slow corner (``A_DIN`` up to
+1.05 ns, ``A_ADDR`` up to 0.85 ns). The early SRAM clock works in favour of
+hold.
+
+.. list-table:: Hold at ``A_DIN``, slow corner
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item (ns)
+     - SRAM clock at 2.10
+     - SRAM clock at 2.60
+   * - Launch register clock 2.60, early 5%
+     - 2.47
+     - 2.47
+   * - Clock to Q (minimum), way multiplexer and wire
+     - 0.47
+     - 0.47
+   * - Arrival before repair
+     - 2.94
+     - 2.94
+   * - SRAM clock late 5%, plus hold 1.05 and uncertainty 0.05
+     - 3.31
+     - 3.83
+   * - Slack before repair
+     - -0.37
+     - -0.89
+   * - ``sg13g2_dlygate4sd3_1`` cells needed (0.51 ns each, early)
+     - 1
+     - 2
+
+One delay cell on each macro input pin, 754 cells over the ten macros, is the
+expected hold repair. The fast-corner SRAM view has hold times of 0.07 to
+0.41 ns and is covered by the same repair. Note that the kit characterizes the
+SRAM fast view at 1.32 V and -55 C, and we use it with the cells' -40 C
+corner.
+
+The controller's write in slot 3 runs from the row register through the
+liveness and static test (about 2.0 ns), the write enable (0.5 ns), the way
+multiplexer (0.4 ns) and the delay cell (0.7 ns) to ``A_WEN``. It arrives at
+about 6.8 ns against a required time of about 8.9 ns (SRAM clock 2.10 early,
+plus one period, less ``A_WEN`` setup 0.85 and uncertainty), which leaves about
+2 ns.
+
+Constraints
+===========
+
+The constraints are arranged by clock and interface, one file per mode.
+
+* In ``func``, ``clk_core`` has a period of 8.0 ns and ``clk_tb`` of
+  40.0 ns, and ``scan_en`` is held at 0 by case analysis.
+* In ``shift``, ``clk_scan`` has a period of 40.0 ns on both clock ports, and
+  ``scan_en`` is held at 1, which opens all gates through ``SCE``.
+* All clocks have an uncertainty of 0.24 ns for setup and 0.05 ns for hold,
+  and cells and nets are derated by 0.95 early and 1.05 late.
+
+Port budgets apply in both directions of an interface and are measured from
+the mean clock arrival at the port registers. Minimum input and output delays
+are 0 ns. Each port is driven by ``sg13g2_buf_4`` and loaded with 10 fF.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Budget (ns)
+     - Clock
+   * - ``tap_*``
+     - 3.2
+     - ``clk_core``
+   * - ``verdict_*``
+     - 3.6
+     - ``clk_core``
+   * - ``report_*``
+     - 4.4
+     - ``clk_core``
+   * - ``tb_*``
+     - 16.0 (input)
+     - ``clk_tb``
+   * - Other ports in ``func``
+     - 4.0
+     - ``clk_core`` (``rst_tb_n`` on ``clk_tb``)
+   * - All ports in ``shift``
+     - 10.0
+     - ``clk_scan``
+
+Each timing exception has a written reason beside it:
+
+* The registered Gray count and the flag into their first synchronizer flops
+  get ``set_max_delay -ignore_clock_latency 8.0`` and ``set_false_path
+  -hold``. The reason is given in Time base and the clock crossing.
+* ``rst_core_n`` and ``rst_tb_n`` into their reset synchronizers get the same
+  pair, because their assertion is asynchronous by design and their release
+  is timed from the synchronizer outputs.
+
+No clock group and no other false path is declared. After the clock tree is
+built, the constraints are read again so that the port budgets refer to the
+propagated mean arrival.
+
+Floorplan
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Size
+   * - Die
+     - 2,400 x 1,600 um (3:2, long side east-west)
+   * - Core
+     - 2,340 x 1,560 um, inset 30 um east and west and 20 um north and south
+   * - Rows
+     - 412 rows of 3.78 um (1,557.36 um), 4,875 sites of 0.48 um across
+   * - Logic column
+     - x = 0 to 730.72 um for cells, west edge
+   * - SRAM column
+     - x = 750.72 to 2,339.68 um, two 784.48 um macros 20 um apart
+   * - Macro halo
+     - 20 um on every side, a placement blockage with no cells
+
+Core coordinates are used from here on. A die coordinate is the core
+coordinate plus (30, 20).
+
+SRAM column
+-----------
+
+The low half of each way sits on the west at x = 750.72 um and the high half
+on the east at x = 1,555.20 um. The east edge lies at 2,339.68 um, flush with
+the core edge to within one site. From south to north:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 19 19
+
+   * - Block
+     - Instances
+     - Orientation
+     - y (um)
+     - Height (um)
+   * - Pinhole way 0
+     - ``u_ph_way0*`` macros
+     - MX, pins up
+     - 0
+     - 191.34
+   * - Pinhole channel
+     -
+     -
+     - 191.34
+     - 320.00
+   * - Pinhole way 1
+     - ``u_ph_way1*`` macros
+     - R0, pins down
+     - 511.34
+     - 191.34
+   * - Reserve
+     -
+     -
+     - 702.68
+     - 50.98
+   * - Offer way 0
+     - ``u_offer*way0*`` macros
+     - MX, pins up
+     - 753.66
+     - 118.78
+   * - Offer channel
+     -
+     -
+     - 872.44
+     - 100.00
+   * - Offer way 1
+     - ``u_offer*way1*`` macros
+     - R0, pins down
+     - 972.44
+     - 118.78
+   * - SD channel
+     -
+     -
+     - 1,091.22
+     - 350.00
+   * - SD buffer
+     - ``u_sd*`` macros
+     - R0, pins down
+     - 1,441.22
+     - 118.78
+
+The script finds the macros by master and instance name, places them at R0 or
+MX only, rounds each origin down to the site and row grid, and fixes them.
+Pinhole way 0 sits on the south core edge and the SD buffer on the north edge,
+each within one row. The pin edges of both ways of a table face their channel.
+What the channels leave over lies between pinhole way 1 and offer way 0, whose
+facing edges carry no pins. It is about 51 um, and about 43 um after rounding,
+and it is the reserve that the first synthesis gives to the channel that needs
+it. Metal5 straps cross each macro's Metal4 supply pins.
+
+The macros block Metal1 to Metal4, and TopMetal1 carries only the grid, so
+the SRAM column has no vertical signal layer. Signals between channels (about
+650, mainly the learn, offer and failure-report paths) run north-south
+through the logic column, whose Metal2 and Metal4 offer about 3,000 vertical
+tracks across its 730 um.
+
+Logic column
+------------
+
+From south to north the logic column holds the time base beside the south
+pins, the lookup and verdict logic beside the verdict pins, the parser at the
+middle of the west edge beside the tap pins, and configuration, counters and
+report in the north-west corner under the report pins. The lookup's key,
+address and compare registers sit at the west end of the pinhole channel
+beside the row registers. Placement guidance by instance name is used only
+where the global placer does not place a unit near its pins by itself.
+
+Area and utilization
+--------------------
+
+.. list-table:: Macro area
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - um2
+   * - 4 x 784.48 x 191.34
+     - 600,409.6
+   * - 6 x 784.48 x 118.78
+     - 559,083.2
+   * - Ten macros
+     - 1,159,492.8 (31.8% of the core)
+   * - Core, 2,340 x 1,560
+     - 3,650,400
+
+The standard-cell area is an estimate until the first synthesis. We take the
+average of twelve common cells from the kit's LEF, a scan flop for each
+register, and the register count of each unit.
+
+.. list-table:: Cell sizes from sg13g2_stdcell (um2, rows of 3.78 um)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Cell
+     - Area
+   * - inv_1
+     - 5.44
+   * - nand2_1, nor2_1
+     - 7.26
+   * - and2_1, a21oi_1, o21ai_1, nand3_1, buf_2
+     - 9.07
+   * - a22oi_1
+     - 10.89
+   * - xor2_1, xnor2_1
+     - 14.52
+   * - mux2_1
+     - 18.14
+   * - Mean of these twelve
+     - 10.28
+   * - sdfrbpq_1 (scan flop with reset)
+     - 63.50
+   * - dlygate4sd3_1 (hold delay cell)
+     - 16.33
+
+.. list-table:: Flops by unit (estimate)
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Unit
+     - Main registers
+     - Flops
+   * - Parser
+     - Input register 162, key and class 117, configuration bytes 160, SD
+       beat path 148, field and state registers
+     - 760
+   * - Lookup and verdict
+     - Descriptor queue of four keys, addresses, compares, verdict queue and
+       output register
+     - 570
+   * - Pinhole channel
+     - Row registers, stash, in flight, in hand, write data (see Channel
+       sizes)
+     - 1,792
+   * - Offer table
+     - Row registers, write data, request
+     - 514
+   * - SD engine
+     - Message queue 464, option index 800, entry, walker and buffer write
+       path
+     - 1,700
+   * - Configuration
+     - Registers 49, static request 111, report word and state
+     - 260
+   * - Counters
+     - 16 x 32
+     - 512
+   * - Report
+     - Queue of 16 messages of 128 bits (2,048), skid words, output register.
+       Cut to four messages after the first synthesis (``runs/``).
+     - 2,260
+   * - Time base, aging, top
+     - Synchronizers, filter, ``now``, prescaler, scanners, slot counter,
+       enable flops
+     - 250
+   * - Total
+     -
+     - about 8,600
+
+.. list-table:: Standard-cell estimate
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - 8,600 scan flops at 63.50
+     - 546,100 um2
+   * - The other 22,400 of 31,000 cells at 10.28
+     - 230,300 um2
+   * - Hold cells (754) and clock buffers (about 300)
+     - 16,700 um2
+   * - Standard cells in all
+     - 793,100 um2
+   * - Utilization, (793,100 + 1,159,493) / 3,650,400
+     - 53.5%
+   * - With one cell in five a flop instead
+     - 665,400 um2, 50.0%
+
+At 52% the core holds 0.52 x 3,650,400 - 1,159,493 = 738,700 um2 of standard
+cells, which is 23.8 um2 per cell at 31,000 cells, or a flop share of about
+24%. Our register count gives 28% and lies about 54,000 um2 above that. The
+outline is fixed at RTL freeze from the synthesized area, with a core of
+(cell area + 1,159,493) / 0.52 at 3:2. With this estimate that would be about
+2,373 x 1,582 um (die 2,433 x 1,622 um), and the extra height would go to the
+channels and the extra width to the logic column. The report queue is the
+largest single store, ahead of the stash, and the first synthesis shows which
+area we really have.
+
+Channel sizes
+-------------
+
+A channel's cell rows are its height less the two 20 um halos, and a row spans
+the SRAM column width of 1,588.96 um. The channel heights follow from the
+cells in each at no more than about 55% row density.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 20 22 18
+
+   * - Channel
+     - Height (um)
+     - Rows
+     - Row area (um2)
+     - Cells (um2, estimate)
+     - Density
+   * - Pinhole
+     - 320
+     - 74
+     - 444,500
+     - 189,100 (stash 8)
+     - 43%
+   * - Offer
+     - 100
+     - 15
+     - 90,100
+     - 46,200
+     - 51%
+   * - SD
+     - 350
+     - 82
+     - 492,500
+     - 151,500
+     - 31%
+   * - Logic column
+     - 1,557
+     - 412
+     - 1,138,000
+     - about 406,300 (the rest)
+     - 36%
+
+.. list-table:: Pinhole channel content at stash depth 8
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Item
+     - Cells
+     - um2
+   * - Flops (row registers 256, stash 1,024, in flight 128, in hand 128,
+       write data 256)
+     - 1,792
+     - 113,800
+   * - Eleven 109-bit compares (two rows, eight stash entries, the entry in
+       flight), 109 XNOR2 and 37 NAND3 each
+     - 1,606
+     - 21,100
+   * - Eleven liveness tests
+     - 495
+     - 5,100
+   * - Load multiplexers of the stash, flight and hand registers
+     - 1,300
+     - 23,600
+   * - Controller logic
+     - 2,000
+     - 20,600
+   * - Hold cells on the four macros' inputs
+     - 304
+     - 5,000
+   * - Total
+     - 7,497
+     - 189,100
+
+Each stash entry adds 128 flops, a compare, a liveness test and 128 load
+multiplexers, about 12,800 um2. At depth 12 the pinhole channel holds
+240,400 um2 (54%), and at depth 4 it holds 137,800 um2 (31%), so the 320 um
+channel covers the whole accepted range. The offer channel is the tightest
+(514 flops for two row registers, write data and request, two 45-bit compares
+and 300 hold cells). Its west end opens onto the logic column, which takes any
+overflow of controller logic, and the reserve above pinhole way 1 can give it
+20 um or more. Channel heights are derived again from the first synthesis, and
+the floorplan script reports each channel's cell area and density (see
+``runs/``).
+
+The floorplan check in CI holds the placed utilization to 45% to 60%.
+
+Pins
+====
+
+West-edge pins are on Metal3 (horizontal), and north and south pins on Metal2
+(vertical). Positions are die coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 10 12 34
+
+   * - Edge
+     - Pins
+     - Count
+     - Pitch (um)
+     - Position
+   * - West
+     - ``clk_core``
+     - 1
+     -
+     - y = 29.82 um
+   * - West
+     - ``rst_core_n``
+     - 1
+     -
+     - y = 49.98 um
+   * - West
+     - ``verdict_*``
+     - 6
+     - 10.08
+     - y = 374.64 to 425.04 um
+   * - West
+     - ``tap_*``
+     - 163
+     - 2.94
+     - y = 561.54 to 1,037.82 um
+   * - North
+     - ``report_*``
+     - 67
+     - 9.60
+     - x = 39.84 to 673.44 um
+   * - South
+     - ``clk_tb``, ``rst_tb_n``, ``tb_seconds``
+     - 18
+     - 9.60
+     - x = 60.00 to 223.20 um
+   * - South
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 17
+     - 9.60
+     - x = 300.00 to 453.60 um
+   * - East
+     - none
+     - 0
+     -
+     -
+
+Each group of the 273 pins is spread at a whole number of tracks over the
+span that its neighbouring logic covers, and each pin is 0.30 x 1.00 um.
+
+* The 163 tap pins belong beside the parser, in 540 um at the middle of the
+  west edge. That gives 3.31 um, rounded down to seven Metal3 tracks
+  (2.94 um), so the band is 476.3 um long.
+* The six verdict pins sit 24 tracks (10.08 um) apart around y = 400 um,
+  beside the lookup and verdict logic in the south half.
+* The report pins must stay over the logic column (die x below 730 um),
+  because the SD buffer under the rest of the north edge blocks Metal1 to
+  Metal4. Spreading 67 pins over 660 um gives 9.85 um, rounded down to 20
+  Metal2 tracks (9.60 um), so the band ends at x = 673.44 um.
+* The south pins use the same pitch in the west part of the edge, beside the
+  time base, because ``clk_tb`` should drive a short tree and pinhole way 0
+  fills the south edge of the SRAM column.
+* ``clk_core`` lies within 60 um of the south-west corner, where the trunk
+  starts, and ``rst_core_n`` just above it.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Layer
+     - Direction
+     - Use
+   * - Metal1
+     - horizontal
+     - Follow-pin rails, 0.44 um, on every row boundary
+   * - Metal5
+     - horizontal
+     - Macro straps, 2.0 um wide, one strap of each net every 15 um (offset
+       3 um) over each macro. They cross the macros' Metal4 pins (``VDD!`` and
+       ``VDDARRAY!`` to VDD, ``VSS!`` to VSS) with a via array at each pin.
+   * - TopMetal1
+     - vertical
+     - Block grid and supply pins, 2.2 um wide, one strap of each net every
+       75.6 um (offset 13.6 um) over the whole core, with via stacks to the
+       rails and Metal5 straps that they cross
+   * - TopMetal2
+     - horizontal
+     - Not used by the block. The chip's straps cross the TopMetal1 straps.
+
+The Metal5 pitch is under half the 38.8 um height of the macros' periphery
+supply pins, so that each pin is crossed at least twice. It gives 12 or 13
+straps of each net over a 512x64 macro and about 8 over a 256x64 macro, and
+it takes about a quarter of the Metal5 tracks over the macros. No signal
+needs those tracks, because the channels carry the east-west traffic.
+
+The chip will place one VDD and one VSS TopMetal2 strap in every 200 um of
+the block's height. The static IR analysis feeds the TopMetal1 straps only
+where those straps would cross them, at y = 100 um and then every 200 um.
+
+Power estimate
+--------------
+
+The power is an estimate until the workload run gives the activity for the
+power analysis. The SRAM energies come from the kit's typical Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Consumer
+     - Basis
+     - mW
+   * - Pinhole ways, 4 macros
+     - An access in every slot at 80.0 pJ (a write of the 512x64)
+     - 40.0
+   * - Offer ways, 4 macros
+     - Aging read one slot in four at 49.6 pJ, and as much again for
+       controller traffic
+     - 12.4
+   * - SD buffer, 2 macros
+     - A write or read in every cycle of an SD burst at 63.4 pJ
+     - 15.9
+   * - Logic and clock tree
+     - 31,000 cells at 10 fF and activity 0.15 (8.4 mW), about 40 pF of clock
+       load at every edge (7.2 mW), rounded up
+     - 20
+   * - Estimate
+     - Sum
+     - 88.3
+
+We size the grid for 200 mW, more than twice the estimate, which is 185 mA at
+the slow corner's 1.08 V, or 5.1e-8 A/um2 over the core. The limit is 3% of
+the supply, 32 mV per rail at 1.08 V.
+
+IR-drop estimate
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - Path
+     - Model
+     - mV
+   * - TopMetal1 strap between two feeds
+     - 0.77 mA over 200 um (5.1e-8 x 75.6 x 200), R = 0.021 x 200 / 2.2 =
+       1.9 ohm, IR / 8
+     - 0.18
+   * - Via stack from a rail to TopMetal1
+     - 29 uA (a rail feeds two rows, 5.1e-8 x 7.56 x 75.6) through about
+       18 ohm (five cuts of 20 ohm in each of Via1 to Via4, and TopVia1)
+     - 0.52
+   * - Metal1 rail between two straps of its net
+     - 0.38 uA/um at 0.31 ohm/um over 75.6 um, i r L^2 / 8
+     - 0.08
+   * - At a standard cell
+     - Sum of the three
+     - 0.78
+   * - TopMetal1 strap over a 512x64 macro
+     - 9.3 mA of the macro (10 mW at an access every cycle) over its area,
+       6.2e-8 A/um2, as in the first line
+     - 0.22
+   * - TopVia1 where a Metal5 strap crosses TopMetal1
+     - 74 uA (9.3 mA over 12 straps, per 75.6 um of 784 um) through four
+       cuts (1 ohm)
+     - 0.07
+   * - Metal5 strap between two TopMetal1 straps
+     - 74 uA, R = 0.103 x 75.6 / 2.0 = 3.9 ohm, IR / 8
+     - 0.04
+   * - At a macro supply pin
+     - Sum of the three
+     - 0.33
+
+The estimate is below 1 mV, about 0.07% of the supply, far inside the 3%
+limit. The via stacks are the largest term. Because the drops of block and
+chip add, this leaves almost the whole limit to the chip's TopMetal2 and
+package. Fed only at the two ends of each TopMetal1 strap, 1,560 um apart,
+the strap alone would drop about 11 mV, so the analysis depends on the chip's
+strap pitch. The sign-off IR analysis gives the real figure (see ``runs/``).
+
+Scan
+====
+
+* Full scan. All flops are replaced by kit scan flops after synthesis and
+  before the power grid is built.
+* Eight chains of about equal length, stitched by location inside a region.
+  At about 8,600 flops that is about 1,075 flops per chain and 43 us to load
+  one pattern at 25 MHz. The chain lengths come from the scan stitching run.
+* No chain crosses from the ``clk_tb`` tree to the ``clk_core`` tree without a
+  lockup latch, and no chain ends on the first stage of a synchronizer.
+* In shift mode ``clk_scan`` drives both clock ports, ``scan_en`` opens all
+  gates through ``SCE``, and the reset multiplexers take the internal resets
+  from the pins.
+* ``scan_in`` and ``scan_out`` sit on the south edge. ``scan_out`` is tied to
+  0 in the RTL until the chains are stitched.
+
+Test
+====
+
+The specification and a Python reference model come before the RTL. The
+self-checking top-level testbench is written from the specification by
+another engineer than the RTL's author, and it checks each verdict, report
+word and counter against the model. A run is chosen with the plusarg
+``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - Back-to-back minimum frames from the ten zone ports with SD learning
+       and aging running. It prints ``FIGURE lookups_per_us`` (goal 31.25 or
+       more) and ``FIGURE verdict_latency_cycles`` (the worst latency without
+       verdict backpressure, limit 14), and its activity feeds the power
+       analysis.
+   * - ``sd_learning``
+     - Offers, stop-offers, subscribes and stop-subscribes, the major-version
+       rule, and malformed messages and entries. DR-2 (one service offered
+       over UDP and TCP, with one subscriber of each, both permitted). DR-3
+       (two eventgroups on one endpoint, one of them stopped, the flow
+       permitted until the longer TTL). DR-4 (a TCP set-up before the
+       subscribe gets the default policy, and the flow is permitted after it).
+   * - ``sd_burst``
+     - R2-2 (a burst of SD frames from all ten ports into the circular buffer
+       and its 16-message queue, all learned), and drops for a full queue, a
+       full buffer and a frame over 2,048 bytes.
+   * - ``kickout``
+     - DR-13 (high fill with static entries, the failure report, every static
+       entry still hits), R2-4 (an entry whose homes are both static goes to
+       the stash), a full stash dropping the entry in hand, and lookups during
+       moves.
+   * - ``aging``
+     - DR-5 (an insert into a row between its aging read and its clear, with
+       the assertion), R2-1 (the discard of a scan result after any later
+       write to the row), DR-6 (time steps backward and forward, no expiry extended or
+       cut, the step counter), DR-14 (a stashed pinhole expires), DR-15
+       (expiry at the clamp and at TTL 1), and aging across a wrap of ``now``.
+   * - ``config``
+     - All opcodes and status values, counter read and clear, and a policy change
+       taking effect from the next frame.
+   * - ``backpressure``
+     - DR-1 (random ``verdict_ready`` and ``report_tready``, every verdict and
+       report word exactly once and in order), report queue overflow and
+       REPORT_DROP.
+   * - ``frames``
+     - R2-3 (every class and reason code), tagged and untagged frames, short
+       and unparsed frames, IPv4 options and fragments.
+   * - ``reset_core``
+     - DR-7 (``rst_core_n`` alone in mid-traffic, the switch-side model reset
+       with it, and a transfer offered in the first cycle after the release).
+   * - ``reset_tb``
+     - DR-16 (``rst_tb_n`` alone in mid-traffic, and a time-base change in the
+       first cycle after the release), and R2-5 (a time-base reset longer than
+       two prescaler ticks, during which ``now`` advances by the lost-time
+       rule).
+   * - ``time_lost``
+     - DR-9 (``clk_tb`` stopped with a small prescaler divisor, checking
+       expiry and the TIME_LOST report).
+
+The other checks are these:
+
+* DR-8 is covered by the scan shift simulation after scan insertion, which
+  shifts a 0011 pattern through each chain, passing the reset synchronizer
+  flops.
+* A short four-state simulation (Icarus) shows that no control output is
+  unknown after reset.
+* DR-10 is covered by the placement run with per-region density from the
+  floorplan script and a global route without overflow. DR-11 and DR-12 are
+  covered by the floorplan check in CI (halos, keep-outs, pin sides and
+  ranges).
+* Two small Murphi models of the pinhole table run outside CI with
+  ``make model``. The message model lets the steps of the controller, the
+  aging scan, the requesters and the lookups interleave in any order, and it
+  leaves out the slot frame, the row registers, the table clear and the
+  expiry wrap. The pipeline model follows the slot frame cycle by cycle with
+  every key on the same two homes, and it leaves out the table clear, the
+  offer table, the hash functions and the expiry wrap. Both check DR-5 and
+  R2-1.
+* The sign-off command runs the testbench on the RTL and the netlists with
+  coverage and mutants, and it checks equivalence, the clock crossing, timing
+  in both modes, the layout and the power grid.
+
+The figures of each run are recorded in ``runs/`` when the run has been made.

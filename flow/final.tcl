@@ -1,0 +1,21 @@
+source flow/load.tcl
+
+read_db $build/8_route.odb
+set block [ord::get_db_block]
+
+# CHECKS
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# DATABASE, LAYOUT AND NETLIST
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# PICTURES
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} $reports/final_routing.png
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Misc/Instances/Names false} $reports/final_clock.png

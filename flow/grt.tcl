@@ -1,0 +1,65 @@
+set corners {slow fast}
+source flow/load.tcl
+source flow/repair.tcl
+
+read_db $build/6_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+source $::env(SET_RC_TCL)
+set block [ord::get_db_block]
+
+# ROUTING LAYERS
+# Clock nets stay on Metal4 and Metal5, whose resistance the trunk plan assumes. The
+# adjustments keep Metal2 and Metal3 free enough for pin access, which is where detailed
+# routing spends its time.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 100 -congestion_report_file $reports/7_grt_congestion.rpt -verbose
+
+# TIMING REPAIR
+estimate_parasitics -global_routing
+set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+puts [format "global route: setup %.3f ns at slow, hold %.3f ns at fast" $setup_before $hold_before]
+# Nets between the channels detour around the SRAM strips, so their routed length is
+# buffered first. Incremental routing overflowed at the offer channel's mouth after the
+# repair, so the whole design is routed again instead.
+if {$setup_before < 0 || $hold_before < 0} {
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_shift_hold $::env(HOLD_MARGIN)
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_iterations 100 -congestion_report_file $reports/7_grt_congestion_repair.rpt -verbose
+  estimate_parasitics -global_routing
+}
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+set summary [open $reports/7_grt_timing.txt w]
+foreach corner $corners {
+  puts $summary "$corner setup_wns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]]"
+  puts $summary "$corner hold_wns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]"
+}
+puts $summary "setup_tns [format %.3f [sta::total_negative_slack -max]]"
+close $summary
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/7_grt_paths_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/7_grt_paths_hold.txt
+report_design_area
+
+# PICTURE
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Layers/* false} -display_option {Misc/Instances/Names false} \
+  -display_option [list "Heat Maps/Routing Congestion" true] $reports/7_grt_congestion.png
+
+write_db $build/7_grt.odb

@@ -1,0 +1,42 @@
+source flow/load.tcl
+
+read_db $build/7_grt.odb
+set block [ord::get_db_block]
+
+# FILL
+# Plain fill cells go in before detailed routing, which then routes around them. Decap cells
+# break the kit's M1.b rule.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+set route_args [list -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $reports/8_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# A diode needs a free site, so the fill is taken out around each repair and put back.
+for {set round 1} {$round <= 2 && [check_antennas -report_file $reports/8_route_antennas_$round.txt]} {incr round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/8_route_antennas.txt
+
+# REPORT
+set violations 0
+set drc [open $reports/8_route_drc.rpt]
+foreach line [split [read $drc] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+}
+close $drc
+set summary [open $reports/8_route.txt w]
+puts $summary "router_violations $violations"
+close $summary
+
+write_db $build/8_route.odb

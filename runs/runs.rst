@@ -1,0 +1,55 @@
+Runs
+====
+
+One line per run of the flow that decided something. Slack is at the slow corner (1.08 V, 125 C) with 5%
+derate and 0.24 ns setup uncertainty, from the flow's own OpenSTA report of the stage named. Hold is at the
+fast corner unless the stage is before the clock tree, where it is the slow corner with ideal clocks and is not
+repaired. Cell counts are logic cells (flops and clock gates included, buffers and ties aside) at synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - 1
+     - stash 8, report queue 16
+     - placement
+     - 45,629
+     - -0.221
+     - -7.303
+     - -0.661 (ideal)
+     - not run
+     - not run
+     - 58.8% synth, 62.9% placed
+     - :doc:`01_first_placement`
+   * - 2
+     - stash 4, 8, 12
+     - synthesis
+     - 42,947 / 45,946 / 49,338
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`02_stash_depth`
+   * - 3
+     - stash 4, report queue 4, failure input register
+     - placement
+     - 36,980
+     - +0.079
+     - 0.000
+     - 
+     - not run
+     - not run
+     - 53.8% floorplan
+     - :doc:`03_report_queue`

@@ -1,0 +1,939 @@
+// Self-checking top-level testbench of Lochan-FW, driven by the run programs in tests/cases.
+`timescale 1ns / 1ps
+
+module lochan_fw_tb;
+
+  // PROGRAM OPCODES
+  localparam logic [7:0] OP_HEADER     = 8'h00;
+  localparam logic [7:0] OP_FRAME      = 8'h01;
+  localparam logic [7:0] OP_BEAT       = 8'h02;
+  localparam logic [7:0] OP_PACKET     = 8'h03;
+  localparam logic [7:0] OP_CONFIG     = 8'h04;
+  localparam logic [7:0] OP_WAIT       = 8'h10;
+  localparam logic [7:0] OP_MARK       = 8'h11;
+  localparam logic [7:0] OP_UNTIL      = 8'h12;
+  localparam logic [7:0] OP_TB_SET     = 8'h20;
+  localparam logic [7:0] OP_TB_RUN     = 8'h21;
+  localparam logic [7:0] OP_TB_CLOCK   = 8'h22;
+  localparam logic [7:0] OP_CORE_RESET = 8'h30;
+  localparam logic [7:0] OP_RESUME     = 8'h31;
+  localparam logic [7:0] OP_SCAN_RESET = 8'h32;
+  localparam logic [7:0] OP_TB_RESET   = 8'h38;
+  localparam logic [7:0] OP_READY      = 8'h40;
+  localparam logic [7:0] OP_EXPECT     = 8'h50;
+  localparam logic [7:0] OP_DRAIN      = 8'h60;
+  localparam logic [7:0] OP_FIGURES    = 8'h70;
+  localparam logic [7:0] OP_END        = 8'hFF;
+
+  localparam int PROGRAM_WORDS = 16384;
+  localparam int CLEAR_CYCLES  = 512;
+  localparam int DRAIN_LIMIT   = 400000;
+  localparam int VERDICT_LIMIT = 64;
+
+  typedef struct packed {
+    logic [1:0]       last_word;
+    logic             optional;
+    logic [2:0]       ranged;
+    logic [2:0][63:0] value;
+    logic [2:0][31:0] high;
+  } message_t;
+
+  // CLOCKS
+  real  period_ns;
+  logic clk_core     = 1'b0;
+  logic clk_tb       = 1'b0;
+  logic tb_clock_run = 1'b1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 8.0;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = !clk_core;
+    end
+  end
+
+  // The time-base clock starts at an odd phase so that its edges never meet the core clock's.
+  initial begin
+    #13.37;
+    forever begin
+      #20.0;
+      if (tb_clock_run) begin
+        clk_tb = !clk_tb;
+      end
+    end
+  end
+
+  // DUT
+  logic         rst_core_n = 1'b0;
+  logic         rst_tb_n   = 1'b0;
+  logic         tap_tvalid = 1'b0;
+  logic         tap_tready;
+  logic [127:0] tap_tdata  = '0;
+  logic [15:0]  tap_tkeep  = '0;
+  logic         tap_tlast  = 1'b0;
+  logic [15:0]  tap_tuser  = '0;
+  logic         verdict_valid;
+  logic         verdict_ready = 1'b0;
+  logic         verdict_permit;
+  logic [2:0]   verdict_reason;
+  logic         report_tvalid;
+  logic         report_tready = 1'b0;
+  logic [63:0]  report_tdata;
+  logic         report_tlast;
+  logic [15:0]  tb_seconds = '0;
+  logic         scan_en    = 1'b0;
+  logic [7:0]   scan_in    = '0;
+  logic [7:0]   scan_out;
+
+  lochan_fw dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .tap_tvalid     (tap_tvalid),
+    .tap_tready     (tap_tready),
+    .tap_tdata      (tap_tdata),
+    .tap_tkeep      (tap_tkeep),
+    .tap_tlast      (tap_tlast),
+    .tap_tuser      (tap_tuser),
+    .verdict_valid  (verdict_valid),
+    .verdict_ready  (verdict_ready),
+    .verdict_permit (verdict_permit),
+    .verdict_reason (verdict_reason),
+    .report_tvalid  (report_tvalid),
+    .report_tready  (report_tready),
+    .report_tdata   (report_tdata),
+    .report_tlast   (report_tlast),
+    .clk_tb         (clk_tb),
+    .rst_tb_n       (rst_tb_n),
+    .tb_seconds     (tb_seconds),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // RUN STATE
+  string          test_name;
+  logic [175:0]   program_words [PROGRAM_WORDS];
+  int             pc;
+  longint         cycle;
+  longint         watchdog;
+  longint         mark_cycle;
+  int             frames_sent;
+  int             verdicts_checked;
+  int             messages_checked;
+  int             resets_seen;
+  logic [31:0]    random_state;
+  int             verdict_percent;
+  int             report_percent;
+  longint         ready_restore_cycle;
+
+  // EXPECTED AND SEEN
+  logic [4:0]     expected_verdicts [$];
+  longint         frame_starts [$];
+  logic           frame_windows [$];
+  int             frame_numbers [$];
+  message_t       expected_messages [$];
+  message_t       received_messages [$];
+  message_t       building;
+  int             building_words;
+  logic [63:0]    received_words [3];
+  int             received_count;
+  logic           trace;
+  logic           keep_going;
+  int             mismatches;
+
+  // HANDSHAKE SAMPLES
+  logic           tap_ready_seen;
+  logic           verdict_valid_seen;
+  logic           verdict_permit_seen;
+  logic [2:0]     verdict_reason_seen;
+  logic           report_valid_seen;
+  logic [63:0]    report_data_seen;
+  logic           report_last_seen;
+  logic           tap_fire;
+  longint         verdict_first_cycle;
+  logic           verdict_waiting;
+
+  // RESET SEQUENCING
+  longint         core_reset_countdown;
+  longint         core_reset_hold;
+  logic           core_reset_held;
+  logic           core_reset_hit;
+  longint         core_release_cycle;
+  longint         tb_reset_countdown;
+  longint         tb_reset_hold;
+  logic           tb_reset_held;
+  logic           tb_apply_requested;
+  logic           tb_apply_after_release;
+  logic [15:0]    tb_value_after_release;
+
+  // TIME BASE DRIVE
+  logic [15:0]    tb_count;
+  logic           tb_set_pending;
+  logic [15:0]    tb_set_value;
+  int             tb_run_left;
+  int             tb_run_period;
+  int             tb_run_phase;
+
+  // FIGURES
+  longint         latency_worst;
+  longint         backpressure_cycle;
+  longint         window_pairs;
+  longint         window_cycles;
+  logic           previous_window;
+  longint         previous_verdict_cycle;
+
+  // ERRORS
+  task automatic fail(input string message);
+    $display("BENCH FAIL run %s cycle %0d frame %0d verdict %0d report %0d: %s", test_name, cycle, frames_sent,
+             verdicts_checked, messages_checked, message);
+    $finish;
+    forever begin
+      #1000;
+    end
+  endtask
+
+  // With +keep_going a mismatch is counted and the run goes on, to show every mismatch of a run.
+  task automatic mismatch(input string message);
+    if (!keep_going) begin
+      fail(message);
+    end
+    mismatches++;
+    $display("BENCH FAIL run %s cycle %0d frame %0d verdict %0d report %0d: %s", test_name, cycle, frames_sent,
+             verdicts_checked, messages_checked, message);
+  endtask
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic logic [15:0] to_gray(input logic [15:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  // TIME-BASE DRIVER
+  always @(posedge clk_tb) begin
+    #1;
+    if (tb_run_left > 0) begin
+      if (tb_run_phase >= tb_run_period - 1) begin
+        tb_count     = tb_count + 16'd1;
+        tb_run_left  = tb_run_left - 1;
+        tb_run_phase = 0;
+      end else begin
+        tb_run_phase = tb_run_phase + 1;
+      end
+    end else if (tb_set_pending) begin
+      tb_count       = tb_set_value;
+      tb_set_pending = 1'b0;
+    end
+    if (tb_apply_after_release && rst_tb_n) begin
+      tb_count               = tb_value_after_release;
+      tb_apply_after_release = 1'b0;
+    end
+    tb_seconds = to_gray(tb_count);
+  end
+
+  // REPORT MATCHING
+  function automatic logic word_matches(input message_t expected, input int index, input logic [63:0] seen);
+    logic [31:0] low;
+    logic [31:0] high;
+    low  = expected.value[index][31:0];
+    high = expected.high[index];
+    if (seen[63:32] !== expected.value[index][63:32]) begin
+      return 1'b0;
+    end
+    if (!expected.ranged[index]) begin
+      return seen[31:0] === low;
+    end
+    return seen[31:0] >= low && seen[31:0] <= high;
+  endfunction
+
+  function automatic logic message_matches(input message_t expected, input message_t seen);
+    if (expected.last_word != seen.last_word) begin
+      return 1'b0;
+    end
+    for (int index = 0; index <= int'(seen.last_word); index++) begin
+      if (!word_matches(expected, index, seen.value[index])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string message_text(input message_t message);
+    string text;
+    text = "";
+    for (int index = 0; index <= int'(message.last_word); index++) begin
+      text = {text, $sformatf(" %016h", message.value[index])};
+    end
+    return text;
+  endfunction
+
+  // Received messages wait for their expectation, because a report caused by time can leave the DUT before the
+  // program reaches the point that expects it.
+  task automatic match_messages();
+    while (received_messages.size() != 0 && expected_messages.size() != 0) begin
+      message_t seen;
+      logic     matched;
+      seen    = received_messages[0];
+      matched = 1'b0;
+      if (message_matches(expected_messages[0], seen)) begin
+        void'(expected_messages.pop_front());
+        matched = 1'b1;
+      end
+      if (!matched && expected_messages[0].optional) begin
+        void'(expected_messages.pop_front());
+        continue;
+      end
+      if (!matched) begin
+        mismatch($sformatf("report message expected%s (low word up to %08h), seen%s", message_text(expected_messages[0]),
+                           expected_messages[0].high[0], message_text(seen)));
+        void'(expected_messages.pop_front());
+      end
+      void'(received_messages.pop_front());
+      messages_checked++;
+    end
+    if (received_messages.size() > 32) begin
+      fail($sformatf("report messages not expected, first%s", message_text(received_messages[0])));
+    end
+  endtask
+
+  task automatic receive_message();
+    message_t seen;
+    seen = '0;
+    for (int index = 0; index < received_count; index++) begin
+      seen.value[index] = received_words[index];
+    end
+    seen.last_word = 2'(received_count - 1);
+    received_count = 0;
+    if (trace) begin
+      $display("trace cycle %0d report%s", cycle, message_text(seen));
+    end
+    received_messages.push_back(seen);
+    match_messages();
+  endtask
+
+  function automatic int required_messages();
+    int count;
+    count = 0;
+    foreach (expected_messages[index]) begin
+      if (!expected_messages[index].optional) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // FLUSH AT A CORE RESET
+  task automatic flush_switch_side();
+    match_messages();
+    if (received_messages.size() != 0) begin
+      fail($sformatf("report message not expected before the core reset:%s", message_text(received_messages[0])));
+    end
+    expected_verdicts.delete();
+    frame_starts.delete();
+    frame_windows.delete();
+    frame_numbers.delete();
+    expected_messages.delete();
+    received_count     = 0;
+    verdict_waiting    = 1'b0;
+    previous_window    = 1'b0;
+    tap_tvalid         = 1'b0;
+    tap_tlast          = 1'b0;
+  endtask
+
+  // ONE CLOCK CYCLE
+  // Inputs change and outputs are sampled 1 ns after each rising edge, so every handshake is judged from the
+  // values that the DUT saw at the edge.
+  task automatic step();
+    logic in_reset;
+    logic verdict_fire;
+    logic report_fire;
+
+    @(posedge clk_core);
+    #1;
+    cycle++;
+    if (cycle > watchdog) begin
+      fail("watchdog expired");
+    end
+
+    in_reset     = !rst_core_n;
+    tap_fire     = tap_tvalid && tap_ready_seen && !in_reset;
+    verdict_fire = verdict_valid_seen && verdict_ready && !in_reset;
+    report_fire  = report_valid_seen && report_tready && !in_reset;
+
+    // VERDICTS
+    if (verdict_fire) begin
+      logic [4:0] expected;
+      longint     latency;
+      if (expected_verdicts.size() == 0) begin
+        fail($sformatf("verdict not expected: permit %0d reason %0d", verdict_permit_seen, verdict_reason_seen));
+      end
+      expected = expected_verdicts.pop_front();
+      if (trace) begin
+        $display("trace cycle %0d frame %0d verdict permit %0d reason %0d", cycle, frame_numbers[0], verdict_permit_seen,
+                 verdict_reason_seen);
+      end
+      if ({verdict_permit_seen, verdict_reason_seen} !== expected[3:0]) begin
+        mismatch($sformatf("frame %0d: verdict expected permit %0d reason %0d, seen permit %0d reason %0d",
+                       frame_numbers[0], expected[3], expected[2:0], verdict_permit_seen, verdict_reason_seen));
+      end
+      latency = verdict_first_cycle - frame_starts[0];
+      if (frame_starts[0] > backpressure_cycle && latency > latency_worst) begin
+        latency_worst = latency;
+      end
+      if (frame_windows[0] && previous_window) begin
+        window_pairs++;
+        window_cycles += cycle - previous_verdict_cycle;
+      end
+      previous_window        = frame_windows[0];
+      previous_verdict_cycle = cycle;
+      void'(frame_starts.pop_front());
+      void'(frame_windows.pop_front());
+      void'(frame_numbers.pop_front());
+      verdicts_checked++;
+      verdict_waiting = 1'b0;
+    end else if (verdict_valid_seen && !in_reset && rst_core_n) begin
+      if (!verdict_valid) begin
+        fail("verdict_valid fell without a transfer");
+      end
+      if ({verdict_permit, verdict_reason} !== {verdict_permit_seen, verdict_reason_seen}) begin
+        fail("verdict changed while waiting for verdict_ready");
+      end
+    end
+
+    // REPORT WORDS
+    if (report_fire) begin
+      if (received_count >= 3) begin
+        fail("report message longer than three words");
+      end
+      received_words[received_count] = report_data_seen;
+      received_count++;
+      if (report_last_seen) begin
+        receive_message();
+      end
+    end else if (report_valid_seen && !in_reset && rst_core_n) begin
+      if (!report_tvalid) begin
+        fail("report_tvalid fell without a transfer");
+      end
+      if ({report_tdata, report_tlast} !== {report_data_seen, report_last_seen}) begin
+        fail("report word changed while waiting for report_tready");
+      end
+    end
+
+    // SAMPLES FOR THE NEXT EDGE
+    tap_ready_seen      = tap_tready;
+    verdict_valid_seen  = verdict_valid;
+    verdict_permit_seen = verdict_permit;
+    verdict_reason_seen = verdict_reason;
+    report_valid_seen   = report_tvalid;
+    report_data_seen    = report_tdata;
+    report_last_seen    = report_tlast;
+    if (verdict_valid && !verdict_waiting) begin
+      verdict_first_cycle = cycle;
+      verdict_waiting     = 1'b1;
+    end
+
+    // VALID MUST NOT WAIT FOR READY
+    if (rst_core_n && !verdict_valid && frame_starts.size() != 0 && cycle - frame_starts[0] > VERDICT_LIMIT) begin
+      fail($sformatf("no verdict for frame %0d %0d cycles after its first beat", frame_numbers[0], cycle - frame_starts[0]));
+    end
+
+    // RESET RULES AT THE PORTS
+    if (!rst_core_n && (tap_tready || verdict_valid || report_tvalid)) begin
+      fail("an output is active while rst_core_n is low");
+    end
+    if (tap_tready && cycle - core_release_cycle < CLEAR_CYCLES) begin
+      fail($sformatf("tap_tready high %0d cycles after the core reset, before the table clear", cycle - core_release_cycle));
+    end
+
+    // READY INPUTS
+    if (ready_restore_cycle > 0 && cycle >= ready_restore_cycle) begin
+      verdict_percent     = 100;
+      report_percent      = 100;
+      ready_restore_cycle = 0;
+    end
+    verdict_ready = (next_random() % 100) < verdict_percent;
+    report_tready = (next_random() % 100) < report_percent;
+    if (!verdict_ready) begin
+      backpressure_cycle = cycle;
+    end
+
+    // CORE RESET SEQUENCE
+    if (core_reset_countdown == 0) begin
+      rst_core_n           = 1'b0;
+      core_reset_countdown = -1;
+      core_reset_held      = 1'b1;
+      core_reset_hit       = 1'b1;
+      resets_seen++;
+      flush_switch_side();
+    end else if (core_reset_countdown > 0) begin
+      core_reset_countdown--;
+    end else if (core_reset_held && core_reset_hold > 0) begin
+      core_reset_hold--;
+    end else if (core_reset_held) begin
+      rst_core_n         = 1'b1;
+      core_reset_held    = 1'b0;
+      core_release_cycle = cycle;
+    end
+
+    // TIME-BASE RESET SEQUENCE
+    if (tb_reset_countdown == 0) begin
+      rst_tb_n           = 1'b0;
+      tb_reset_countdown = -1;
+      tb_reset_held      = 1'b1;
+    end else if (tb_reset_countdown > 0) begin
+      tb_reset_countdown--;
+    end else if (tb_reset_held && tb_reset_hold > 0) begin
+      tb_reset_hold--;
+    end else if (tb_reset_held) begin
+      rst_tb_n               = 1'b1;
+      tb_reset_held          = 1'b0;
+      tb_apply_after_release = tb_apply_requested;
+    end
+  endtask
+
+  task automatic idle_step();
+    tap_tvalid = 1'b0;
+    tap_tlast  = 1'b0;
+    step();
+  endtask
+
+  // FRAME BYTES OF A COMPACT PACKET
+  function automatic logic [7:0] packet_byte(input logic [175:0] command, input int index);
+    logic        has_tag;
+    logic        tcp;
+    int          l3;
+    int          offset;
+    logic [15:0] length;
+    has_tag = command[137];
+    tcp    = command[138];
+    length = command[31:16];
+    if (index >= int'(length)) begin
+      return 8'h00;
+    end
+    if (index < 12) begin
+      return (index == 0 || index == 6) ? 8'h02 : (index == 5) ? 8'h01 : (index == 11) ? 8'h02 : 8'h00;
+    end
+    if (has_tag && index < 16) begin
+      case (index)
+        12:      return 8'h81;
+        13:      return 8'h00;
+        14:      return command[15:8];
+        default: return command[7:0];
+      endcase
+    end
+    l3 = has_tag ? 18 : 14;
+    if (index == l3 - 2) begin
+      return 8'h08;
+    end
+    if (index == l3 - 1) begin
+      return 8'h00;
+    end
+    offset = index - l3;
+    case (offset)
+      0:       return 8'h45;
+      3:       return tcp ? 8'd40 : 8'd28;
+      4:       return 8'h12;
+      5:       return 8'h34;
+      6:       return 8'h40;
+      8:       return 8'h40;
+      9:       return tcp ? 8'd6 : 8'd17;
+      12:      return command[127:120];
+      13:      return command[119:112];
+      14:      return command[111:104];
+      15:      return command[103:96];
+      16:      return command[79:72];
+      17:      return command[71:64];
+      18:      return command[63:56];
+      19:      return command[55:48];
+      20:      return command[95:88];
+      21:      return command[87:80];
+      22:      return command[47:40];
+      23:      return command[39:32];
+      25:      return tcp ? 8'h00 : 8'h08;
+      32:      return tcp ? 8'h50 : 8'h00;
+      33:      return tcp ? 8'h02 : 8'h00;
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  // FRAME BYTES OF A COMPACT CONFIGURATION FRAME
+  function automatic logic [7:0] config_byte(input logic [175:0] command, input int index);
+    if (index >= int'(command[151:144])) begin
+      return 8'h00;
+    end
+    if (index < 12) begin
+      return (index == 0 || index == 6) ? 8'h02 : (index == 5) ? 8'h01 : (index == 11) ? 8'h02 : 8'h00;
+    end
+    if (index == 12) begin
+      return 8'h88;
+    end
+    if (index == 13) begin
+      return 8'hB5;
+    end
+    if (index < 32) begin
+      return command[8 * (index - 14) +: 8];
+    end
+    return 8'h00;
+  endfunction
+
+  // SEND ONE FRAME
+  task automatic send_frame(input logic [175:0] command);
+    logic        compact;
+    logic        config_frame;
+    int          beats;
+    int          length;
+    logic [15:0] tuser;
+    logic [4:0]  expected;
+    compact      = command[175:168] == OP_PACKET;
+    config_frame = command[175:168] == OP_CONFIG;
+    tuser        = command[167:152];
+    expected     = {1'b0, command[132], command[130:128]};
+    if (compact) begin
+      length = int'(command[31:16]);
+      beats  = (length + 15) / 16;
+    end else if (config_frame) begin
+      length   = int'(command[151:144]);
+      beats    = (length + 15) / 16;
+      expected = {2'b00, 3'd4};
+    end else begin
+      beats  = int'(command[151:140]);
+      length = 0;
+    end
+
+    for (int beat = 0; beat < beats; beat++) begin
+      tap_tvalid = 1'b1;
+      tap_tlast  = beat == beats - 1;
+      tap_tuser  = beat == 0 ? tuser : ~tuser;
+      if (compact || config_frame) begin
+        for (int lane = 0; lane < 16; lane++) begin
+          tap_tdata[8 * lane +: 8] = compact ? packet_byte(command, 16 * beat + lane) : config_byte(command, 16 * beat + lane);
+          tap_tkeep[lane]          = 16 * beat + lane < length;
+        end
+      end else begin
+        tap_tdata = program_words[pc + 1 + beat][127:0];
+        tap_tkeep = program_words[pc + 1 + beat][143:128];
+      end
+      do begin
+        step();
+        if (core_reset_hit) begin
+          return;
+        end
+      end while (!tap_fire);
+      if (beat == 0) begin
+        expected_verdicts.push_back(expected);
+        frame_starts.push_back(cycle - 1);
+        frame_windows.push_back(command[136] && !config_frame);
+        frame_numbers.push_back(frames_sent);
+        frames_sent++;
+      end
+    end
+    if (!compact && !config_frame) begin
+      pc += beats;
+    end
+  endtask
+
+  // BOTH RESETS WITH SCAN_EN RAISED
+  // scan_en goes high only while both resets are held, since leaving shift mode must be followed by a core reset.
+  task automatic scan_reset(input longint hold);
+    rst_core_n = 1'b0;
+    rst_tb_n   = 1'b0;
+    resets_seen++;
+    flush_switch_side();
+    for (int count = 0; count < 4; count++) begin
+      idle_step();
+    end
+    scan_en = 1'b1;
+    for (longint count = 0; count < hold; count++) begin
+      idle_step();
+    end
+    scan_en = 1'b0;
+    for (int count = 0; count < 4; count++) begin
+      idle_step();
+    end
+    rst_tb_n = 1'b1;
+    for (int count = 0; count < 24; count++) begin
+      idle_step();
+    end
+    rst_core_n         = 1'b1;
+    core_release_cycle = cycle;
+  endtask
+
+  // WAITS
+  task automatic wait_cycles(input longint cycles);
+    for (longint count = 0; count < cycles && !core_reset_hit; count++) begin
+      idle_step();
+    end
+  endtask
+
+  task automatic drain(input longint extra);
+    longint start;
+    start = cycle;
+    while ((expected_verdicts.size() != 0 || required_messages() != 0 || received_count != 0 ||
+            received_messages.size() != 0) && !core_reset_hit) begin
+      if (received_messages.size() != 0 && expected_messages.size() == 0) begin
+        fail($sformatf("report message not expected:%s", message_text(received_messages[0])));
+      end
+      if (cycle - start > DRAIN_LIMIT) begin
+        fail($sformatf("still waiting for %0d verdicts and %0d report messages", expected_verdicts.size(),
+                       required_messages()));
+      end
+      idle_step();
+    end
+    wait_cycles(extra);
+    if (!core_reset_hit) begin
+      expected_messages.delete();
+    end
+  endtask
+
+  // EXPECTED REPORT WORDS
+  task automatic expect_word(input logic [175:0] command);
+    logic [7:0] flags;
+    flags = command[167:160];
+    building.value[building_words]  = command[127:64];
+    building.high[building_words]   = command[31:0];
+    building.ranged[building_words] = flags[2];
+    building.optional               = flags[1];
+    if (flags[0]) begin
+      building.last_word = 2'(building_words);
+      expected_messages.push_back(building);
+      building       = '0;
+      building_words = 0;
+      match_messages();
+    end else begin
+      building_words++;
+    end
+  endtask
+
+  // FIGURES
+  task automatic print_figures();
+    real rate;
+    rate = window_cycles == 0 ? 0.0 : 1000.0 * real'(window_pairs) / (real'(window_cycles) * period_ns);
+    $display("FIGURE lookups_per_us %0.2f", rate);
+    $display("FIGURE verdict_latency_cycles %0d", latency_worst);
+    if (latency_worst > 14) begin
+      fail($sformatf("worst verdict latency %0d cycles is over the limit of 14", latency_worst));
+    end
+  endtask
+
+  // PROGRAM INTERPRETER
+  task automatic run_program();
+    logic [175:0] command;
+    logic [7:0]   op;
+    forever begin
+      if (pc >= PROGRAM_WORDS) begin
+        fail("program ran past its end");
+      end
+      command = program_words[pc];
+      op      = command[175:168];
+      case (op)
+        OP_FRAME, OP_PACKET, OP_CONFIG: begin
+          send_frame(command);
+        end
+        OP_BEAT: begin
+          fail($sformatf("beat word without a frame at word %0d", pc));
+        end
+        OP_WAIT: begin
+          wait_cycles(longint'(command[31:0]));
+        end
+        OP_MARK: begin
+          mark_cycle = cycle;
+        end
+        OP_UNTIL: begin
+          if (cycle > mark_cycle + longint'(command[31:0])) begin
+            fail($sformatf("schedule overrun: %0d cycles after the mark, due at %0d", cycle - mark_cycle, command[31:0]));
+          end
+          while (cycle < mark_cycle + longint'(command[31:0]) && !core_reset_hit) begin
+            idle_step();
+          end
+        end
+        OP_TB_SET: begin
+          tb_set_value   = command[15:0];
+          tb_set_pending = 1'b1;
+          while (command[16] && tb_set_pending && !core_reset_hit) begin
+            idle_step();
+          end
+        end
+        OP_TB_RUN: begin
+          tb_run_period = int'(command[47:32]);
+          tb_run_phase  = 0;
+          tb_run_left   = int'(command[31:0]);
+          while (tb_run_left > 0 && !core_reset_hit) begin
+            idle_step();
+          end
+        end
+        OP_TB_CLOCK: begin
+          tb_clock_run = command[0];
+        end
+        OP_CORE_RESET: begin
+          core_reset_countdown = longint'(command[31:0]);
+          core_reset_hold      = longint'(command[63:32]);
+        end
+        OP_RESUME: begin
+          if (core_reset_countdown < 0) begin
+            fail("resume point without a pending core reset");
+          end
+          while (core_reset_countdown >= 0) begin
+            idle_step();
+          end
+          pc--;
+        end
+        OP_SCAN_RESET: begin
+          scan_reset(longint'(command[31:0]));
+        end
+        OP_TB_RESET: begin
+          tb_reset_countdown     = longint'(command[31:0]);
+          tb_reset_hold          = longint'(command[63:32]);
+          tb_apply_requested     = command[80];
+          tb_value_after_release = command[79:64];
+        end
+        OP_READY: begin
+          verdict_percent     = int'(command[7:0]);
+          report_percent      = int'(command[15:8]);
+          ready_restore_cycle = command[47:16] == 0 ? 0 : cycle + longint'(command[47:16]);
+        end
+        OP_EXPECT: begin
+          expect_word(command);
+        end
+        OP_DRAIN: begin
+          drain(longint'(command[31:0]));
+        end
+        OP_FIGURES: begin
+          print_figures();
+        end
+        OP_END: begin
+          return;
+        end
+        default: begin
+          fail($sformatf("unknown program word %044h at %0d", command, pc));
+        end
+      endcase
+
+      pc++;
+      if (core_reset_hit) begin
+        while (pc < PROGRAM_WORDS && program_words[pc][175:168] != OP_RESUME) begin
+          pc++;
+        end
+        while (!rst_core_n) begin
+          idle_step();
+        end
+        core_reset_hit = 1'b0;
+        building       = '0;
+        building_words = 0;
+        pc++;
+      end
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    string path;
+    logic [175:0] header;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    random_state = 32'h1F2E3D4C;
+    for (int index = 0; index < test_name.len(); index++) begin
+      random_state = (random_state * 33) ^ 32'(test_name[index]);
+    end
+    if (random_state == 0) begin
+      random_state = 32'h1;
+    end
+    foreach (program_words[index]) begin
+      program_words[index] = {OP_END, 168'd0};
+    end
+    path = {"tests/cases/", test_name, ".hex"};
+    $readmemh(path, program_words);
+    header = program_words[0];
+    if (header[175:168] != OP_HEADER || header[31:0] == 0) begin
+      $display("BENCH FAIL no program for run %s in %s", test_name, path);
+      $finish;
+    end
+
+    // START-UP STATE
+    cycle                  = 0;
+    watchdog               = longint'(header[31:0]);
+    pc                     = 1;
+    frames_sent            = 0;
+    verdicts_checked       = 0;
+    messages_checked       = 0;
+    resets_seen            = 0;
+    verdict_percent        = 100;
+    report_percent         = 100;
+    ready_restore_cycle    = 0;
+    trace                  = $test$plusargs("trace");
+    keep_going             = $test$plusargs("keep_going");
+    mismatches             = 0;
+    building               = '0;
+    building_words         = 0;
+    received_count         = 0;
+    tap_ready_seen         = 1'b0;
+    verdict_valid_seen     = 1'b0;
+    verdict_permit_seen    = 1'b0;
+    verdict_reason_seen    = '0;
+    report_valid_seen      = 1'b0;
+    report_data_seen       = '0;
+    report_last_seen       = 1'b0;
+    verdict_waiting        = 1'b0;
+    verdict_first_cycle    = 0;
+    core_reset_countdown   = -1;
+    core_reset_hold        = 0;
+    core_reset_held        = 1'b0;
+    core_reset_hit         = 1'b0;
+    core_release_cycle     = 0;
+    tb_reset_countdown     = -1;
+    tb_reset_hold          = 0;
+    tb_reset_held          = 1'b0;
+    tb_apply_requested     = 1'b0;
+    tb_apply_after_release = 1'b0;
+    tb_value_after_release = '0;
+    tb_count               = header[47:32];
+    tb_set_pending         = 1'b0;
+    tb_set_value           = '0;
+    tb_run_left            = 0;
+    tb_run_period          = 1;
+    tb_run_phase           = 0;
+    tb_seconds             = to_gray(header[47:32]);
+    latency_worst          = 0;
+    backpressure_cycle     = -1;
+    window_pairs           = 0;
+    window_cycles          = 0;
+    previous_window        = 1'b0;
+    previous_verdict_cycle = 0;
+    mark_cycle             = 0;
+
+    // BOTH RESETS, TIME BASE FIRST
+    rst_core_n = 1'b0;
+    rst_tb_n   = 1'b0;
+    for (int count = 0; count < 8; count++) begin
+      idle_step();
+    end
+    rst_tb_n = 1'b1;
+    for (int count = 0; count < 24; count++) begin
+      idle_step();
+    end
+    rst_core_n         = 1'b1;
+    core_release_cycle = cycle;
+
+    run_program();
+    drain(64);
+    if (expected_verdicts.size() != 0 || received_count != 0 || received_messages.size() != 0) begin
+      fail("run ended with verdicts or a report message outstanding");
+    end
+    $display("run %s: %0d frames, %0d verdicts, %0d report messages, %0d core resets, %0d cycles", test_name,
+             frames_sent, verdicts_checked, messages_checked, resets_seen, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (mismatches != 0) begin
+      fail($sformatf("%0d mismatches", mismatches));
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -154,5 +154,5 @@ otherwise, and their results are in the README and in ``runs/``.
 
 Checked and found sound by the same review: verdict latency (worst E12 against 14), the lookup snapshot of
 stash and entry in flight, gate enables, the SRAM read path, the 109-bit compare, port budgets, SRAM input hold,
-insertion delay, gate share, IR drop, the Gray crossing and the SD buffer drop counts. Their figures are
-confirmed or corrected by the runs recorded in ``runs/``.
+insertion delay, gate share, IR drop, the Gray crossing and the SD buffer drop counts. The measured figures
+are in ``runs/`` and the README, each with the run that gave it.

@@ -557,13 +557,20 @@ over TCP holds two rows.
    * - ``[126]`` and ``[127]``
      - 0
 
-The offer table has no kick-out and no stash.
+The offer table is a cuckoo table with a bounded kick-out chain and no stash.
 
 * An add overwrites a live row that holds the same offer key in either home,
   with the new endpoint, major version and expiry, even when the new expiry is
-  earlier. Otherwise it is written into a home that is not live, way 0 first.
-  When both homes hold live rows of other keys, the offer is not stored,
-  OFFER_FAIL is counted and an OFFER_FAIL report is sent.
+  earlier. Way 0 is used when it holds the key live, or when it is not live and
+  way 1 does not hold the key live. Way 1 is used next under the same rule.
+* When both homes hold live rows of other keys, the offer is written into its
+  way 0 home and the row it displaces becomes the entry in hand. The entry in
+  hand is written into its home in the other way, and the row found there is
+  displaced in turn, so the chain alternates between the ways. It ends when an
+  entry in hand is written into a row that was not live.
+* The chain makes at most eight moves after the first write. If the eighth move
+  still displaces a live row, that displaced offer is dropped, OFFER_FAIL is
+  counted and an OFFER_FAIL report is sent with its key and endpoint.
 * A delete clears the rows that hold the offer key.
 * A lookup finds a live row with the offer key in either home.
 * The offer ways are aged like the pinhole ways, one row every four cycles and

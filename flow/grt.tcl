@@ -18,7 +18,9 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 }
 
 # GLOBAL ROUTE
-global_route -congestion_iterations 100 -congestion_report_file $reports/7_grt_congestion.rpt -verbose
+# Congestion is allowed here because the repairs below route their changes incrementally, and
+# that stopped with GRT-0232 at the offer channel's west mouth. The last route must be clean.
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $reports/7_grt_congestion.rpt -verbose
 
 # TIMING REPAIR
 estimate_parasitics -global_routing
@@ -26,18 +28,27 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow
 set hold_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 puts [format "global route: setup %.3f ns at slow, hold %.3f ns at fast" $setup_before $hold_before]
 # Nets between the channels detour around the SRAM strips, so their routed length is
-# buffered first. Incremental routing overflowed at the offer channel's mouth after the
-# repair, so the whole design is routed again instead.
+# buffered first.
+# If the incremental route stops on congestion, the repairs made so far are kept and the
+# whole design is routed again below.
 if {$setup_before < 0 || $hold_before < 0} {
-  repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  repair_shift_hold $::env(HOLD_MARGIN)
+  global_route -start_incremental
+  if {[catch {
+    repair_design
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_shift_hold $::env(HOLD_MARGIN)
+    global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_repair.rpt
+  } message]} {
+    puts "repair at global route stopped: $message"
+  }
   detailed_placement
   check_placement -verbose
-  global_route -congestion_iterations 100 -congestion_report_file $reports/7_grt_congestion_repair.rpt -verbose
-  estimate_parasitics -global_routing
 }
+
+# The route that detailed routing follows has no overflow.
+global_route -congestion_iterations 100 -congestion_report_file $reports/7_grt_congestion_final.rpt -verbose
+estimate_parasitics -global_routing
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10

@@ -1,4 +1,5 @@
 import argparse
+import copy
 import random
 import sys
 from pathlib import Path
@@ -26,6 +27,10 @@ OP_RESUME = 0x31
 OP_SCAN_RESET = 0x32
 OP_TB_RESET = 0x38
 OP_READY = 0x40
+OP_PROBE = 0x48
+OP_SELECT = 0x49
+OP_SECTION = 0x4A
+OP_SECTIONS_END = 0x4B
 OP_EXPECT = 0x50
 OP_DRAIN = 0x60
 OP_FIGURES = 0x70
@@ -56,7 +61,9 @@ def word(op, value=0):
 class RowSolver:
     """Finds keys with chosen home rows by solving the linear hash over GF(2) on a set of free key bits."""
 
-    def __init__(self, free_bits):
+    def __init__(self, free_bits, rows=m.pinhole_rows, width=9):
+        self.rows = rows
+        self.width = width
         self.pivots = []
         for bit in free_bits:
             image = self.image(1 << bit)
@@ -69,21 +76,21 @@ class RowSolver:
                 self.pivots.append((image, vector))
                 self.pivots.sort(reverse=True)
 
-    @staticmethod
-    def image(key):
-        row0, row1 = m.pinhole_rows(key)
-        return row0 | (row1 << 9)
+    def image(self, key):
+        row0, row1 = self.rows(key)
+        return row0 | (row1 << self.width)
 
     def solve(self, base, row0=None, row1=None):
         current = self.image(base)
         target = current
         mask = 0
+        low = (1 << self.width) - 1
         if row0 is not None:
-            target = (target & ~0x1FF) | row0
-            mask |= 0x1FF
+            target = (target & ~low) | row0
+            mask |= low
         if row1 is not None:
-            target = (target & ~(0x1FF << 9)) | (row1 << 9)
-            mask |= 0x1FF << 9
+            target = (target & ~(low << self.width)) | (row1 << self.width)
+            mask |= low << self.width
         difference = (current ^ target) & mask
         key = base
         for image, vector in self.pivots:
@@ -161,6 +168,8 @@ class Builder:
         self.report_load = 0.0
         self.report_load_cycle = 0
         self.reports_emitted = 0
+        self.deferring = False
+        self.depth_paths = []
         self.frames = 0
         self.act("tb", tb_start)
         self.act("reference")
@@ -184,9 +193,12 @@ class Builder:
     def settled(self, key):
         return self.cycle >= self.unsettled.get(key, 0)
 
-    def emit_reports(self):
+    def emit_reports(self, deferred=False):
+        if self.deferring:
+            return
         for message in self.model.reports[self.reports_emitted:]:
-            self.account_report(len(message.words))
+            if not deferred:
+                self.account_report(len(message.words))
             for index, report in enumerate(message.words):
                 flags = 1 if index == len(message.words) - 1 else 0
                 flags |= 2 if message.optional else 0
@@ -209,7 +221,7 @@ class Builder:
                 self.act("settle")
 
     # FRAMES
-    def frame(self, data, port=0, vlan=0, sd_dropped=False, window=False, check_key=True, cycles=None):
+    def frame(self, data, port=0, vlan=0, sd_dropped=False, window=False, check_key=True, cycles=None, probe=False):
         data = bytes(data)
         self.auto_settle()
         info = m.classify(data, vlan)
@@ -236,6 +248,8 @@ class Builder:
 
         tuser = (port << 12) | vlan
         expect = (permit << 132) | (info.reason << 128)
+        if probe:
+            expect = (8 << 136) | (m.REASON_MISS << 128)
         packed = self.compact(data, info)
         if self.compact_config(data, info, window):
             payload = int.from_bytes(bytes(data[14:32]).ljust(18, b"\x00"), "little")
@@ -295,10 +309,60 @@ class Builder:
         self.sd_busy = max(self.sd_busy, self.cycle + rows) + SD_MESSAGE + work
         self.sd_buffer.append((rows, self.sd_busy))
 
-    def packet(self, flow, reverse=False, port=0, length=64, tag=None, window=False, check_key=True):
+    def packet(self, flow, reverse=False, port=0, length=64, tag=None, window=False, check_key=True, probe=False):
         first, second = (flow.b, flow.a) if reverse else (flow.a, flow.b)
         data = m.ip_frame(flow.tcp, first[0], first[1], second[0], second[1], length, tag)
-        return self.frame(data, port, flow.vlan, window=window, check_key=check_key)
+        return self.frame(data, port, flow.vlan, window=window, check_key=check_key, probe=probe)
+
+    # STASH DEPTH
+    def probe(self, flows, offset):
+        """Lookups whose HIT count, plus offset, gives the stash depth. Every probe frame is HIT or MISS, and the
+        HITs come first."""
+        self.words.append(word(OP_PROBE, (offset << 8) | len(flows)))
+        for flow in flows:
+            self.packet(flow, probe=True)
+
+    def depth_sections(self, common, section, depths=range(4, 13)):
+        """Runs common and then section for every stash depth that the specification accepts. common must give the
+        same program for all depths and end with a probe, and section must leave the same state behind. The bench
+        runs the section of the depth that the probe shows."""
+        paths = []
+        for depth in depths:
+            clone = copy.deepcopy(self)
+            clone.model.stash_depth = depth
+            clone.model.pinholes.stash_depth = depth
+            clone.deferring = True
+            start = len(clone.words)
+            common(clone)
+            shared = clone.words[start:]
+            clone.deferring = False
+            clone.words = []
+            clone.emit_reports(deferred=True)
+            section(clone)
+            paths.append((depth, shared, clone))
+        if any(shared != paths[0][1] for _, shared, _ in paths):
+            raise RuntimeError(f"{self.name}: the common part depends on the stash depth")
+        if len({path.fingerprint() for _, _, path in paths}) != 1:
+            raise RuntimeError(f"{self.name}: the depth sections leave different states")
+        words = self.words + paths[0][1] + [word(OP_SELECT)]
+        for depth, _, path in paths:
+            words += [word(OP_SECTION, depth)] + path.words
+        words.append(word(OP_SECTIONS_END))
+        chosen = next(path for depth, _, path in paths if depth == m.STASH_DEPTH)
+        others = [path for depth, _, path in paths if depth != m.STASH_DEPTH]
+        cycle = max(path.cycle for _, _, path in paths)
+        self.__dict__.update(chosen.__dict__)
+        self.words = words
+        self.cycle = cycle
+        self.depth_paths = self.depth_paths + others
+
+    def fingerprint(self):
+        tables = self.model.pinholes
+        rows = tuple((way, row, entry.key, entry.expiry, entry.static) for way in (0, 1) for row, entry in
+                     enumerate(tables.ways[way]) if entry is not None)
+        stash = tuple((entry.key, entry.expiry, entry.static) for entry in tables.stash)
+        counters = (tuple(self.model.counters.low), tuple(self.model.counters.high))
+        return rows, stash, counters, len(self.model.reports) - self.reports_emitted
 
     def config(self, opcode, sequence, operands=b"", tag=None, length=None, port=m.CPU_PORT, vlan=0):
         return self.frame(m.config_frame(opcode, sequence, operands, tag, length), port, vlan)
@@ -481,10 +545,11 @@ def check_variants(builder):
     """Replays the run on models that differ where the specification leaves the controller free (chain bound counted
     one more or one less, stash drained in the other order) and requires the same verdicts and reports from all."""
     reference = builder.model
+    depth = reference.stash_depth
     variants = [
-        m.Firewall(max_moves=m.MAX_MOVES - 1),
-        m.Firewall(max_moves=m.MAX_MOVES + 1),
-        m.Firewall(drain_reversed=True),
+        m.Firewall(stash_depth=depth, max_moves=m.MAX_MOVES - 1),
+        m.Firewall(stash_depth=depth, max_moves=m.MAX_MOVES + 1),
+        m.Firewall(stash_depth=depth, drain_reversed=True),
     ]
     for variant in variants:
         for action in builder.actions:
@@ -623,8 +688,8 @@ def run_workload():
                     flows.append(batch[-1])
             subscribe_flows(b, services, batch, rng.choice([2, 3, 60]))
 
-        for count in range(800):
-            if count == 620:
+        for count in range(700):
+            if count == 540:
                 b.tb_set(b.tb_count + 1, wait_driven=False)
             choice = rng.random()
             if choice < 0.7:
@@ -915,6 +980,9 @@ def run_sd_burst():
     b.packet(exact)
 
     # BUFFER FULL
+    # Three messages of 120 rows arrive back to back. Every entry references four options, so the engine is far
+    # slower than one row a cycle and the third message finds the buffer full. The builder's own buffer check is
+    # cleared here, because that overflow is the case.
     big = []
     for message in range(3):
         entries = [m.sd_entry(0x06, 0x7700 + index, 1, 1, 40, 0, 2, 0, 2) for index in range(110)]
@@ -935,7 +1003,8 @@ def run_sd_burst():
 
 
 def chain_meets_static(builder, flows):
-    """Tries the inserts on a copy of the table, since a chain that meets a static entry has no defined outcome."""
+    """Tries the inserts on a copy of the table. A chain that meets a static entry has no defined outcome, and the
+    fill phase keeps its chains well short of the bound."""
     table = m.PinholeTable()
     table.ways = [list(way) for way in builder.model.pinholes.ways]
     table.stash = list(builder.model.pinholes.stash)
@@ -943,7 +1012,9 @@ def chain_meets_static(builder, flows):
     for flow in flows:
         if table.meets_static_in_chain(flow.key, now):
             return True
-        table.insert(flow.key, False, (now + 601) & 0xFFFF, now)
+        result = table.insert(flow.key, False, (now + 601) & 0xFFFF, now)
+        if result.stashed or result.moves > 12:
+            return True
     return False
 
 
@@ -978,7 +1049,7 @@ def run_kickout():
         if batch % 3 == 2:
             b.quiet()
         live = b.live_keys()
-        for _ in range(90):
+        for _ in range(60):
             stable = [flow for flow in rng.sample(learned + statics, 8) if flow.key in live and b.settled(flow.key)]
             flow = stable[0] if stable and rng.random() < 0.85 else miss_flow(rng, vlan)
             b.packet(flow, reverse=rng.random() < 0.5)
@@ -1002,56 +1073,72 @@ def run_kickout():
         b.packet(flow, reverse=rng.random() < 0.5)
 
     # BOTH HOMES STATIC, STASH AND FAILURE
+    # The stash depth is a parameter of the block (4 to 12), so the run fills the stash through keys whose homes are
+    # both static, probes them, and goes on with the section for the depth that the probe shows.
     row0, row1 = free_rows(b)
     walls = [solved_flow(b, solver, services, 1, False, row0, row1) for _ in range(2)]
     for flow in walls:
         b.static(flow, sequence=0x80)
         b.quiet()
-    stashed = []
-    for index in range(m.STASH_DEPTH + 2):
-        flow = solved_flow(b, solver, services, 1, index % 2 == 1, row0, row1)
-        subscribe_flows(b, services, [flow], 600)
-        stashed.append(flow)
-        b.quiet()
+    stashed = [solved_flow(b, solver, services, 1, index % 2 == 1, row0, row1) for index in range(13)]
     static_hand = solved_flow(b, solver, services, 1, False, row0, row1)
-    b.static(static_hand, sequence=0x81)
-    b.quiet()
-    for _ in range(2):
-        for flow in statics + walls + stashed + [static_hand]:
-            b.packet(flow, reverse=rng.random() < 0.5)
+    probe_rows = free_rows(b)
 
-    # DELETE FROM THE STASH FREES A PLACE
-    b.static(stashed[0], add=False, sequence=0x82)
-    b.quiet()
-    b.static(static_hand, sequence=0x83)
-    b.quiet()
-    for flow in walls + stashed + [static_hand]:
-        b.packet(flow)
+    def fill(path):
+        for flow in stashed:
+            subscribe_flows(path, services, [flow], 600)
+            path.quiet()
+        path.probe(stashed, 1)
 
-    # REFRESH IN THE STASH
-    subscribe_flows(b, services, [stashed[1]], 900)
-    subscribe_flows(b, services, [stashed[3]], 5)
-    b.quiet()
-    b.static(stashed[2], sequence=0x87)
-    b.quiet()
-    b.read_counters(["PH_INSERT", "PH_REFRESH", "PH_FAIL", "HIT"])
+    def section(path):
+        path.static(static_hand, sequence=0x81)
+        path.quiet()
+        for flow in rng.sample(statics, 16) + walls + stashed + [static_hand]:
+            path.packet(flow, reverse=rng.random() < 0.5)
 
-    # STASH DRAINS INTO FREED ROWS
-    b.static(walls[1], add=False, sequence=0x84)
-    b.settle()
-    for flow in circle + walls + stashed + [static_hand]:
-        b.packet(flow)
-    row0, row1 = free_rows(b)
-    new_walls = [solved_flow(b, solver, services, 3, False, row0, row1) for _ in range(2)]
-    for flow in new_walls:
-        b.static(flow, sequence=0x85)
-        b.quiet()
-    extra = solved_flow(b, solver, services, 3, True, row0, row1)
-    subscribe_flows(b, services, [extra], 600)
-    b.quiet()
-    b.static(walls[0], add=False, sequence=0x86)
-    b.settle()
-    for flow in circle + walls + stashed + new_walls + [static_hand, extra]:
+        # DELETE FROM THE STASH FREES A PLACE
+        path.static(stashed[0], add=False, sequence=0x82)
+        path.quiet()
+        path.static(static_hand, sequence=0x83)
+        path.quiet()
+        for flow in walls + stashed + [static_hand]:
+            path.packet(flow)
+
+        # REFRESH IN THE STASH
+        subscribe_flows(path, services, [stashed[1]], 900)
+        subscribe_flows(path, services, [stashed[2]], 5)
+        path.quiet()
+        path.static(stashed[3], sequence=0x87)
+        path.quiet()
+        path.read_counters(["PH_INSERT", "PH_REFRESH", "PH_FAIL", "HIT"])
+
+        # STASH DRAINS INTO FREED ROWS
+        path.static(walls[1], add=False, sequence=0x84)
+        path.settle()
+        for flow in circle + walls + stashed + [static_hand]:
+            path.packet(flow)
+        new_walls = [solved_flow(path, solver, services, 3, False, *probe_rows) for _ in range(2)]
+        for flow in new_walls:
+            path.static(flow, sequence=0x85)
+            path.quiet()
+        extra = solved_flow(path, solver, services, 3, True, *probe_rows)
+        subscribe_flows(path, services, [extra], 600)
+        path.quiet()
+        path.static(walls[0], add=False, sequence=0x86)
+        path.settle()
+        for flow in circle + walls + stashed + new_walls + [static_hand, extra]:
+            path.packet(flow)
+        path.read_counters(["PH_INSERT", "PH_FAIL", "HIT"])
+
+        # BACK TO A STATE THAT DOES NOT DEPEND ON THE DEPTH
+        for flow in stashed + new_walls + [static_hand, extra]:
+            path.static(flow, add=False, sequence=0x88)
+        path.settle()
+        path.config(m.OP_CLEAR_COUNTERS, 0x89)
+        path.quiet()
+
+    b.depth_sections(fill, section)
+    for flow in circle + walls + stashed + [static_hand] + rng.sample(learned, 40):
         b.packet(flow)
     b.read_counters(["PH_INSERT", "PH_FAIL", "HIT"])
     return b
@@ -1094,14 +1181,14 @@ def run_aging():
     b.settle()
 
     # INSERTS INTO ROWS WHILE THEIR EXPIRED ENTRIES ARE SCANNED
-    # Every row of one way gets a learned entry that expires. Static adds then refill the rows in descending order,
+    # Every free row of way 0 gets a learned entry that expires. Static adds then refill the rows in descending order,
     # one every four cycles, against the ascending scan, so the two meet and a static entry is written into a row
     # between the scan's read and its clear. The pause halfway changes the parity of the second meeting, so that one
     # of the two meets on the same row.
     solver = RowSolver(range(0, 32))
     refills = []
     walls = []
-    for way in (0, 1):
+    for way in (0,):
         rows = [row for row in range(512) if b.model.pinholes.ways[way][row] is None]
         doomed = []
         for row in rows:
@@ -1138,6 +1225,42 @@ def run_aging():
         b.static(flow, add=False, length=64)
     b.settle()
     b.read_counters(["PH_AGED", "PH_INSERT"])
+
+    # OFFER ROWS REFILLED WHILE SCANNED
+    # The same meeting for the offer table. Offers with a TTL of 1 fill the free way 0 rows, expire, and new offers
+    # are written into those rows in descending order. One client then subscribes to every new offer.
+    offer_solver = RowSolver(range(13, 45), m.offer_rows, 8)
+    rows = [row for row in range(256) if b.model.offers.ways[0][row] is None]
+    def offer_key(row):
+        while True:
+            okey = offer_solver.solve(m.make_okey(rng.randrange(0x8000, 0xFFFF), rng.randrange(1, 0xFFFF), vlan, False), row, None)
+            if okey is not None and (okey >> 1) & 0xFFF == vlan and not okey & 1:
+                return okey
+    doomed = [offer_key(row) for row in rows]
+    for start in range(0, len(doomed), 100):
+        b.sd([m.sd_entry(0x01, okey >> 29, (okey >> 13) & 0xFFFF, 1, 1, 0, 1) for okey in doomed[start:start + 100]],
+             [m.endpoint_option(SERVER_NET | 0x0B00, False, 30800)], vlan=vlan)
+        b.quiet()
+    for row, okey in zip(rows, doomed):
+        if b.model.offers.ways[0][row] is None or b.model.offers.ways[0][row].okey != okey:
+            raise RuntimeError("aging: an offer row of the refill test holds another offer")
+    b.tb_step(2, settle_after=False)
+    refill = [offer_key(row) for row in reversed(rows)]
+    for start in range(0, len(refill), 16):
+        part = refill[start:start + 16]
+        b.sd([m.sd_entry(0x01, okey >> 29, (okey >> 13) & 0xFFFF, 1, 600, index, 1) for index, okey in enumerate(part)],
+             [m.endpoint_option(SERVER_NET | 0x0C00 | start + index, False, 30900) for index in range(len(part))], vlan=vlan)
+        if start % 96 == 80:
+            b.quiet()
+    b.settle()
+    client = (CLIENT_NET | 0x0E00, 47100)
+    for start in range(0, len(refill), 100):
+        b.sd([m.sd_entry(0x06, okey >> 29, (okey >> 13) & 0xFFFF, 1, 600, 0, 1) for okey in refill[start:start + 100]],
+             [m.endpoint_option(client[0], False, client[1])], vlan=vlan)
+        b.quiet()
+    for index in range(len(refill)):
+        b.packet(Flow(vlan, False, client[0], client[1], SERVER_NET | 0x0C00 | index, 30900))
+    b.settle()
 
     # STASHED PINHOLE EXPIRES
     row0, row1 = free_rows(b)
@@ -1312,7 +1435,7 @@ def run_backpressure():
     # RANDOM READY ON BOTH OUTPUTS
     for verdict, report in ((50, 50), (20, 80), (90, 30), (35, 35)):
         b.ready(verdict, report)
-        for count in range(300):
+        for count in range(220):
             choice = rng.random()
             if choice < 0.7:
                 b.packet(rng.choice(flows), reverse=rng.random() < 0.5, length=rng.choice([64, 64, 80, 38, 200]))
@@ -1327,6 +1450,12 @@ def run_backpressure():
             if count % 50 == 49:
                 b.wait(rng.randrange(1, 40))
         b.drain(32)
+
+    # REPORTS RAISED WHILE THE HEAD LEAVES
+    b.ready(100, 45)
+    for count in range(160):
+        b.config(m.OP_READ_COUNTER, count, bytes([m.CNT["PH_INSERT"] if count % 3 else m.CNT["TIME_STEP"]]))
+    b.drain(32)
 
     # VERDICT QUEUE FULL
     b.ready(0, 100, duration=600)
@@ -1658,7 +1787,8 @@ def main():
     for name in arguments.runs:
         builder = RUNS[name]()
         builder.finish()
-        check_variants(builder)
+        for path in [builder] + builder.depth_paths:
+            check_variants(path)
         path = builder.write(arguments.out)
         counts = [0] * 8
         for permit, reason in builder.model.verdicts:

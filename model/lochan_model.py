@@ -44,8 +44,6 @@ DIVISOR_RESET = 125_000_000
 DIVISOR_MIN = 2
 PINHOLE_ROWS = 512
 OFFER_ROWS = 256
-SD_BUFFER_ROWS = 256
-SD_QUEUE_DEPTH = 16
 SD_MAX_BYTES = 2048
 REPORT_QUEUE_DEPTH = 16
 MAX_MOVES = 16
@@ -150,9 +148,6 @@ class Counters:
     def clear(self):
         self.low = [0] * 16
         self.high = [0] * 16
-
-    def range(self, index):
-        return self.low[index] & 0xFFFFFFFF, self.high[index] & 0xFFFFFFFF
 
     def copy(self):
         other = Counters()
@@ -824,9 +819,9 @@ def ethernet(ethertype, payload, tag=None, destination=b"\x02\x00\x00\x00\x00\x0
     return header + bytearray(payload)
 
 
-def ipv4(protocol, source, destination, l4, first_byte=0x45, fragment=0x4000, total=None):
+def ipv4(protocol, source, destination, l4, first_byte=0x45, fragment=0x4000):
     body = bytearray(l4)
-    length = 20 + len(body) if total is None else total
+    length = 20 + len(body)
     header = bytearray([first_byte, 0]) + length.to_bytes(2, "big") + b"\x12\x34" + fragment.to_bytes(2, "big")
     header += bytearray([64, protocol, 0, 0]) + source.to_bytes(4, "big") + destination.to_bytes(4, "big")
     return header + body

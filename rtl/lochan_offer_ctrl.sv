@@ -396,19 +396,33 @@ module lochan_offer_ctrl (
                        || read_issued != 2'b00;
 
   // ASSERTIONS
-  // Each way keeps the row of the last aging read and whether the controller wrote it
-  // since, and carries that mark with an accepted clear until the clear is written.
+  // Each way keeps the row of the last aging read, the different row read before it and
+  // whether the controller wrote each since its read, and carries the mark of the offered
+  // row with an accepted clear until the clear is written.
   logic [1:0] scan_dirty_q;
   logic [7:0] scan_row_q [2];
+  logic [1:0] prior_dirty_q;
+  logic [7:0] prior_row_q [2];
   logic [1:0] clear_dirty_q;
   logic [1:0] clear_write_q;
 
   for (genvar way = 0; way < 2; way++) begin : g_check
+    logic scan_read;
+    logic offer_dirty;
+
+    assign scan_read = aging_read && slot == 2'd2 && !clear_mode;
+
+    // The scan reads the next row while an offered clear waits, so the offered row is
+    // the last row read or the one before it.
+    assign offer_dirty = clear_row[way] == scan_row_q[way]
+                         ? scan_dirty_q[way]
+                         : prior_dirty_q[way] || prior_row_q[way] != clear_row[way];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         scan_dirty_q[way] <= 1'b0;
         scan_row_q[way] <= '0;
-      end else if (aging_read && slot == 2'd2 && !clear_mode) begin
+      end else if (scan_read) begin
         scan_dirty_q[way] <= 1'b0;
         scan_row_q[way] <= aging_addr;
       end else if (write_strobe[way] && write_addr[way] == scan_row_q[way]) begin
@@ -418,11 +432,23 @@ module lochan_offer_ctrl (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        prior_dirty_q[way] <= 1'b0;
+        prior_row_q[way] <= '0;
+      end else if (scan_read && aging_addr != scan_row_q[way]) begin
+        prior_dirty_q[way] <= scan_dirty_q[way];
+        prior_row_q[way] <= scan_row_q[way];
+      end else if (write_strobe[way] && write_addr[way] == prior_row_q[way]) begin
+        prior_dirty_q[way] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         clear_dirty_q[way] <= 1'b0;
         clear_write_q[way] <= 1'b0;
       end else begin
         if (clear_accept[way]) begin
-          clear_dirty_q[way] <= scan_dirty_q[way] || scan_row_q[way] != clear_row[way];
+          clear_dirty_q[way] <= offer_dirty;
         end else if (write_strobe[way] && write_addr[way] == pending_row_q[way] && !clear_write_q[way]) begin
           clear_dirty_q[way] <= 1'b1;
         end

@@ -2,10 +2,15 @@ include = "signoff/lochan_fw.limits.toml"
 design = "design.json"
 patience = 4
 
-[files]
-synth = "build/lochan_fw/1_synth.v"
+[vars]
 odb = "build/lochan_fw/final.odb"
 gds = "build/lochan_fw/final.gds"
+synth = "build/lochan_fw/1_synth.v"
+
+[files]
+synth = "$synth"
+odb = "$odb"
+gds = "$gds"
 
 [[mode]]
 name = "func"
@@ -23,7 +28,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_timebase.tb_gray_q", "u_timebase.tb_running_q"]
+from = ["u_timebase.tb_gray_q[*]_reg", "u_timebase.tb_running_q_reg"]
 reason = "Gray-coded seconds count and running flag from clk_tb; each bit has its own two-flop synchronizer and the count passes a three-cycle stability filter"
 
 [[crossing]]
@@ -37,16 +42,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; scan_out is tied low in the RTL"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "scan inputs are read only once the chains are stitched"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "scan outputs are tied low until the chains are stitched"
 
 [[allow]]
 what = "latch"

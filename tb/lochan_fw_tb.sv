@@ -20,6 +20,10 @@ module lochan_fw_tb;
   localparam logic [7:0] OP_SCAN_RESET = 8'h32;
   localparam logic [7:0] OP_TB_RESET   = 8'h38;
   localparam logic [7:0] OP_READY      = 8'h40;
+  localparam logic [7:0] OP_PROBE      = 8'h48;
+  localparam logic [7:0] OP_SELECT     = 8'h49;
+  localparam logic [7:0] OP_SECTION    = 8'h4A;
+  localparam logic [7:0] OP_SECTIONS   = 8'h4B;
   localparam logic [7:0] OP_EXPECT     = 8'h50;
   localparam logic [7:0] OP_DRAIN      = 8'h60;
   localparam logic [7:0] OP_FIGURES    = 8'h70;
@@ -127,10 +131,14 @@ module lochan_fw_tb;
   int             verdict_percent;
   int             report_percent;
   longint         ready_restore_cycle;
+  int             probe_hits;
+  logic           probe_missed;
+  int             probe_offset;
 
   // EXPECTED AND SEEN
   logic [4:0]     expected_verdicts [$];
   longint         frame_starts [$];
+  longint         frame_complete [$];
   logic           frame_windows [$];
   int             frame_numbers [$];
   message_t       expected_messages [$];
@@ -336,6 +344,7 @@ module lochan_fw_tb;
     end
     expected_verdicts.delete();
     frame_starts.delete();
+    frame_complete.delete();
     frame_windows.delete();
     frame_numbers.delete();
     expected_messages.delete();
@@ -358,7 +367,8 @@ module lochan_fw_tb;
     #1;
     cycle++;
     if (cycle > watchdog) begin
-      fail("watchdog expired");
+      fail($sformatf("watchdog expired with %0d verdicts and %0d report messages outstanding", expected_verdicts.size(),
+                     required_messages()));
     end
 
     in_reset     = !rst_core_n;
@@ -378,7 +388,15 @@ module lochan_fw_tb;
         $display("trace cycle %0d frame %0d verdict permit %0d reason %0d", cycle, frame_numbers[0], verdict_permit_seen,
                  verdict_reason_seen);
       end
-      if ({verdict_permit_seen, verdict_reason_seen} !== expected[3:0]) begin
+      // A probe frame is HIT or MISS, and the HITs of one probe come first.
+      if (expected[4] && {verdict_permit_seen, verdict_reason_seen} === 4'b1000) begin
+        if (probe_missed) begin
+          mismatch($sformatf("frame %0d: probe HIT after a probe MISS", frame_numbers[0]));
+        end
+        probe_hits++;
+      end else if (expected[4] && {verdict_permit_seen, verdict_reason_seen} === expected[3:0]) begin
+        probe_missed = 1'b1;
+      end else if ({verdict_permit_seen, verdict_reason_seen} !== expected[3:0]) begin
         mismatch($sformatf("frame %0d: verdict expected permit %0d reason %0d, seen permit %0d reason %0d",
                        frame_numbers[0], expected[3], expected[2:0], verdict_permit_seen, verdict_reason_seen));
       end
@@ -393,6 +411,7 @@ module lochan_fw_tb;
       previous_window        = frame_windows[0];
       previous_verdict_cycle = cycle;
       void'(frame_starts.pop_front());
+      void'(frame_complete.pop_front());
       void'(frame_windows.pop_front());
       void'(frame_numbers.pop_front());
       verdicts_checked++;
@@ -439,8 +458,10 @@ module lochan_fw_tb;
     end
 
     // VALID MUST NOT WAIT FOR READY
-    if (rst_core_n && !verdict_valid && frame_starts.size() != 0 && cycle - frame_starts[0] > VERDICT_LIMIT) begin
-      fail($sformatf("no verdict for frame %0d %0d cycles after its first beat", frame_numbers[0], cycle - frame_starts[0]));
+    // The timer starts when the beat that holds the ports (beat 2), or a shorter frame's last beat, has been taken.
+    if (rst_core_n && !verdict_valid && frame_complete.size() != 0 && frame_complete[0] >= 0 &&
+        cycle - frame_complete[0] > VERDICT_LIMIT) begin
+      fail($sformatf("no verdict for frame %0d %0d cycles after its beat 2", frame_numbers[0], cycle - frame_complete[0]));
     end
 
     // RESET RULES AT THE PORTS
@@ -593,7 +614,7 @@ module lochan_fw_tb;
     compact      = command[175:168] == OP_PACKET;
     config_frame = command[175:168] == OP_CONFIG;
     tuser        = command[167:152];
-    expected     = {1'b0, command[132], command[130:128]};
+    expected     = {command[139], command[132], command[130:128]};
     if (compact) begin
       length = int'(command[31:16]);
       beats  = (length + 15) / 16;
@@ -628,9 +649,14 @@ module lochan_fw_tb;
       if (beat == 0) begin
         expected_verdicts.push_back(expected);
         frame_starts.push_back(cycle - 1);
+        frame_complete.push_back(-1);
         frame_windows.push_back(command[136] && !config_frame);
         frame_numbers.push_back(frames_sent);
         frames_sent++;
+      end
+      if ((beat == 2 || (beat < 2 && beat == beats - 1)) && frame_numbers.size() != 0 &&
+          frame_numbers[frame_numbers.size() - 1] == frames_sent - 1) begin
+        frame_complete[frame_complete.size() - 1] = cycle - 1;
       end
     end
     if (!compact && !config_frame) begin
@@ -721,6 +747,26 @@ module lochan_fw_tb;
     end
   endtask
 
+  // STASH DEPTH
+  // The probe gives the stash depth of the DUT, and the program goes on with the section written for that depth.
+  task automatic select_section();
+    int depth;
+    while (expected_verdicts.size() != 0 && !core_reset_hit) begin
+      idle_step();
+    end
+    depth = probe_hits + probe_offset;
+    $display("run %s: stash depth %0d", test_name, depth);
+    if (depth < 4 || depth > 12) begin
+      fail($sformatf("stash depth %0d is outside 4 to 12", depth));
+    end
+    while (!(program_words[pc][175:168] == OP_SECTION && int'(program_words[pc][7:0]) == depth)) begin
+      if (program_words[pc][175:168] == OP_SECTIONS || pc >= PROGRAM_WORDS - 1) begin
+        fail($sformatf("no program section for stash depth %0d", depth));
+      end
+      pc++;
+    end
+  endtask
+
   // PROGRAM INTERPRETER
   task automatic run_program();
     logic [175:0] command;
@@ -766,6 +812,21 @@ module lochan_fw_tb;
           while (tb_run_left > 0 && !core_reset_hit) begin
             idle_step();
           end
+        end
+        OP_PROBE: begin
+          probe_hits   = 0;
+          probe_missed = 1'b0;
+          probe_offset = int'(command[15:8]);
+        end
+        OP_SELECT: begin
+          select_section();
+        end
+        OP_SECTION: begin
+          while (program_words[pc][175:168] != OP_SECTIONS) begin
+            pc++;
+          end
+        end
+        OP_SECTIONS: begin
         end
         OP_TB_CLOCK: begin
           tb_clock_run = command[0];
@@ -867,6 +928,9 @@ module lochan_fw_tb;
     verdict_percent        = 100;
     report_percent         = 100;
     ready_restore_cycle    = 0;
+    probe_hits             = 0;
+    probe_missed           = 1'b0;
+    probe_offset           = 0;
     trace                  = $test$plusargs("trace");
     keep_going             = $test$plusargs("keep_going");
     mismatches             = 0;

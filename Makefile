@@ -98,32 +98,38 @@ power-sources: pdn
 CLOCK_CHECKS := flow/clock_insertion.tcl flow/clock_skew.tcl flow/clock_gate_share.tcl flow/clock_trunk.tcl
 
 clock-checks: views
-	@for check in $(CLOCK_CHECKS); do \
-	  echo "$$check"; \
+	@mkdir -p $(BUILD)/reports
+	@status=0; \
+	for check in $(CLOCK_CHECKS); do \
+	  name=$$(basename $$check .tcl); \
 	  CLOCK_ODB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/views/$(DESIGN)_slow.spef TRUNK_PLAN=flow/trunk_plan.tcl \
-	    $(OPENROAD) -log $(LOGS)/$$(basename $$check .tcl).log $$check || exit 1; \
-	done
+	    $(OPENROAD) -log $(LOGS)/$$name.log $$check > $(LOGS)/$$name.out 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO)' $(LOGS)/$$name.out > $(BUILD)/reports/$$name.txt \
+	    || echo "FAIL $$name: could not run, see $(LOGS)/$$name.out" > $(BUILD)/reports/$$name.txt; \
+	  echo "$$check"; cat $(BUILD)/reports/$$name.txt; \
+	done; \
+	exit $$status
 
-# Every check must fail on a damaged copy of the routed design (one flop behind a long delay
-# chain, a third of the gated flops moved onto the trunk), and the trunk check also on a plan
-# with one wrong target.
+# Every check must report a miss on a damaged copy of the routed design: one parser flop behind
+# twelve delay cells, the offer gate behind four, and every flop of the stats gate moved onto
+# the clock port's net. The trunk check must also miss on a plan with one wrong target.
+expect_miss = \
+	if $(2) $(OPENROAD) -log $(LOGS)/$(1).log $(3) > $(LOGS)/$(1).out 2>&1; then \
+	  echo "$(3) passed on $(4)"; exit 1; \
+	elif grep -q '^FAIL' $(LOGS)/$(1).out; then \
+	  grep '^FAIL' $(LOGS)/$(1).out; echo "$(3) missed on $(4), as it must"; \
+	else \
+	  echo "$(3) could not run on $(4), see $(LOGS)/$(1).out"; exit 1; \
+	fi
+
 clock-checks-bad: views
 	@mkdir -p $(BUILD)/damaged
 	$(OPENROAD) -log $(LOGS)/clock_damage.log flow/clock_damage.tcl
 	@for check in $(CLOCK_CHECKS); do \
-	  if CLOCK_ODB=$(BUILD)/damaged/final.odb CLOCK_SPEF=$(BUILD)/views/$(DESIGN)_slow.spef TRUNK_PLAN=flow/trunk_plan.tcl \
-	      $(OPENROAD) -log $(LOGS)/damaged_$$(basename $$check .tcl).log $$check; then \
-	    echo "$$check passed on the damaged copy"; exit 1; \
-	  else \
-	    echo "$$check failed on the damaged copy, as it must"; \
-	  fi; \
+	  name=damaged_$$(basename $$check .tcl); \
+	  $(call expect_miss,$$name,CLOCK_ODB=$(BUILD)/damaged/final.odb CLOCK_SPEF=$(BUILD)/views/$(DESIGN)_slow.spef TRUNK_PLAN=flow/trunk_plan.tcl,$$check,the damaged copy); \
 	done
-	@if CLOCK_ODB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/views/$(DESIGN)_slow.spef TRUNK_PLAN=tests/cases/trunk_plan_wrong.tcl \
-	    $(OPENROAD) -log $(LOGS)/wrong_plan_clock_trunk.log flow/clock_trunk.tcl; then \
-	  echo "flow/clock_trunk.tcl passed on the wrong plan"; exit 1; \
-	else \
-	  echo "flow/clock_trunk.tcl failed on the wrong plan, as it must"; \
-	fi
+	@$(call expect_miss,wrong_plan_clock_trunk,CLOCK_ODB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/views/$(DESIGN)_slow.spef TRUNK_PLAN=tests/cases/trunk_plan_wrong.tcl,flow/clock_trunk.tcl,the wrong plan)
 
 # SIGN-OFF
 # From a clean checkout this builds every stage, then runs the sign-off command and the

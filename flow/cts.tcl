@@ -114,22 +114,51 @@ foreach iterm [$source_net getITerms] {
 }
 
 # TRUNK
-# The clock enters 30 um above the south-west corner. The trunk runs east along the south edge
-# to the seam at the logic column's east edge (the SRAM halo starts at 760 um), then north
-# along the seam. A branch runs east along the middle of each SRAM channel. The gates in the
-# logic column take their clock from the seam. A buffer stage costs about 0.16 ns at the slow
-# corner whatever its span up to 700 um, so the buffers stand far apart.
-set seam_x 745
-set pinhole_y 373
-set offer_y 938
-set sd_y 1284
+# The clock enters near the south-west corner. The trunk runs east along the south edge to the
+# seam at the logic column's east edge, then north along the seam. A branch runs east along the
+# middle of each SRAM channel, with a buffer in line with the macros' clock pins. The gates in
+# the logic column take their clock from the seam. A buffer stage costs about 0.15 ns at the
+# slow corner for spans up to 800 um on Metal4 and Metal5, so the buffers stand far apart.
+# Every place is taken from the macros and the clock pin.
+set halo 20.0
+proc way_box {pattern} {
+  global block dbu
+  set box {1e30 1e30 -1e30 -1e30}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      set bbox [$inst getBBox]
+      lassign $box x_low y_low x_high y_high
+      set box [list [expr {min($x_low, double([$bbox xMin]) / $dbu)}] [expr {min($y_low, double([$bbox yMin]) / $dbu)}] \
+        [expr {max($x_high, double([$bbox xMax]) / $dbu)}] [expr {max($y_high, double([$bbox yMax]) / $dbu)}]]
+    }
+  }
+  return $box
+}
+proc channel_middle {below above} {
+  return [expr {([lindex [way_box $below] 3] + [lindex [way_box $above] 1]) / 2.0}]
+}
+set pinhole_y [channel_middle {^u_ph_way0\.} {^u_ph_way1\.}]
+set offer_y [channel_middle {^u_offer\..*way[^0-9]*0} {^u_offer\..*way[^0-9]*1}]
+set sd_y [channel_middle {^u_offer\..*way[^0-9]*1} {^u_sd\.}]
+set seam_x [expr {[lindex [way_box {^u_ph_way0\.}] 0] - $halo - 15}]
+set pin_columns {}
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] found x y
+  lappend pin_columns [expr {round(double($x) / $dbu)}]
+}
+lassign [lsort -unique -integer $pin_columns] low_column high_column
+set clock_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
+set entry_y [expr {double([[$clock_pin getBBox] yMin] + [[$clock_pin getBBox] yMax]) / 2 / $dbu}]
+set entry_x [expr {double([[$block getCoreArea] xMin]) / $dbu + 10}]
+
 set trunk_nodes {}
-set south [chain $source_net clock_south {{40 30}}]
+set south [chain $source_net clock_south [list [list $entry_x $entry_y]]]
 set seam [chain [lindex $south end] clock_seam \
-  [list [list $seam_x 30] [list $seam_x $pinhole_y] [list $seam_x 900] [list $seam_x $sd_y]]]
-chain [lindex $seam 1] clock_pinhole [list [list 1167 $pinhole_y] [list 1971 $pinhole_y]]
-chain [lindex $seam 2] clock_offer [list [list 1167 $offer_y] [list 1971 $offer_y]]
-chain [lindex $seam 3] clock_sd [list [list 1167 $sd_y] [list 1610 $sd_y] [list 1971 $sd_y]]
+  [list [list $seam_x $entry_y] [list $seam_x $pinhole_y] [list $seam_x $offer_y] [list $seam_x $sd_y]]]
+chain [lindex $seam 1] clock_pinhole [list [list $low_column $pinhole_y] [list $high_column $pinhole_y]]
+chain [lindex $seam 2] clock_offer [list [list $low_column $offer_y] [list $high_column $offer_y]]
+chain [lindex $seam 3] clock_sd [list [list $low_column $sd_y] [list [expr {($low_column + $high_column) / 2.0}] $sd_y] \
+  [list $high_column $sd_y]]
 
 # REGIONAL GATES
 # Each gate goes to the centroid of the sinks on its gated clock, and its enable flop beside

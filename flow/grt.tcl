@@ -18,9 +18,7 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 }
 
 # GLOBAL ROUTE
-# Congestion is allowed here because the repairs below route their changes incrementally, and
-# that stopped with GRT-0232 at the offer channel's west mouth. The last route must be clean.
-global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $reports/7_grt_congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $reports/7_grt_congestion.rpt -verbose
 
 # TIMING REPAIR
 estimate_parasitics -global_routing
@@ -29,10 +27,11 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast]
 puts [format "global route: setup %.3f ns at slow, hold %.3f ns at fast" $setup_before $hold_before]
 # Nets between the channels detour around the SRAM strips, so their routed length is
 # buffered first.
-# If the incremental route stops on congestion, the repairs made so far are kept and the
-# whole design is routed again below.
+# Without -allow_congestion the incremental route stopped with GRT-0232 at the offer channel's
+# west mouth. The repairs then route through some overflow, and the whole design is routed
+# again below, where no overflow may remain.
 if {$setup_before < 0 || $hold_before < 0} {
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   if {[catch {
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

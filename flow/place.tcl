@@ -11,66 +11,6 @@ if {$::env(TIMING_DRIVEN)} {
 }
 global_placement -density $::env(PLACE_DENSITY) {*}$timing_driven
 
-# CHANNEL UNITS
-# The placer sees no SRAM strip as a barrier, so it spills a channel's unit into the next
-# channel, and the unit's own nets then detour around a strip at global route (an offer-table
-# gate in the SD channel drove 0.45 pF). Cells of a channel's unit that landed in another SRAM
-# channel move into their own channel at the same x, keeping their order in y.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set halo 20.0
-# the box around both halves of a way, in um
-proc macro_box {pattern} {
-  global block dbu
-  set box {1e30 1e30 -1e30 -1e30}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
-      set bbox [$inst getBBox]
-      lassign $box x_low y_low x_high y_high
-      set box [list [expr {min($x_low, double([$bbox xMin]) / $dbu)}] [expr {min($y_low, double([$bbox yMin]) / $dbu)}] \
-        [expr {max($x_high, double([$bbox xMax]) / $dbu)}] [expr {max($y_high, double([$bbox yMax]) / $dbu)}]]
-    }
-  }
-  return $box
-}
-proc channel {below above} {
-  global halo
-  return [list [expr {[lindex [macro_box $below] 3] + $halo}] [expr {[lindex [macro_box $above] 1] - $halo}]]
-}
-set channels [dict create \
-  pinhole [channel {^u_ph_way0\.} {^u_ph_way1\.}] \
-  offer [channel {^u_offer\..*way[^0-9]*0} {^u_offer\..*way[^0-9]*1}] \
-  sd [channel {^u_offer\..*way[^0-9]*1} {^u_sd\.}]]
-set home_channels {u_ph_ctrl pinhole u_ph_way0 pinhole u_ph_way1 pinhole u_offer offer u_sd sd}
-set column_west [expr {[lindex [macro_box {^u_ph_way0\.}] 0] - $halo}]
-
-set moved [dict create]
-foreach inst [$block getInsts] {
-  set unit [lindex [split [$inst getName] .] 0]
-  if {![dict exists $home_channels $unit] || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-  set y_um [expr {double($y) / $dbu}]
-  if {double($x) / $dbu < $column_west} {
-    continue
-  }
-  dict for {name range} $channels {
-    lassign $range low high
-    if {$name ne [dict get $home_channels $unit] && $y_um >= $low && $y_um < $high} {
-      lassign [dict get $channels [dict get $home_channels $unit]] home_low home_high
-      set fraction [expr {($y_um - $low) / ($high - $low)}]
-      set new_y [expr {$home_low + $fraction * ($home_high - $home_low - $height)}]
-      $inst setLocation $x [expr {round($new_y * $dbu)}]
-      dict incr moved $unit
-    }
-  }
-}
-dict for {unit count} $moved {
-  puts "moved $count cells of $unit into the [dict get $home_channels $unit] channel"
-}
-
 # TIE CELLS
 # Each constant input gets a tie cell of its own beside it, once the loads have a place.
 foreach tie [list $::env(TIEHI_CELL) $::env(TIELO_CELL)] {

@@ -140,6 +140,8 @@ def apply_action(model, action):
         return model.tb_reset(action[1])
     if kind == "block_reports":
         return model.block_reports(action[1])
+    if kind == "release_reports":
+        return model.release_reports()
     raise ValueError(kind)
 
 
@@ -165,8 +167,9 @@ class Builder:
         self.last_time_change = 0
         self.mark_cycle = 0
         self.report_percent = 100
-        self.report_load = 0.0
+        self.report_pending = []
         self.report_load_cycle = 0
+        self.report_peak = 0
         self.reports_emitted = 0
         self.deferring = False
         self.depth_paths = []
@@ -207,12 +210,20 @@ class Builder:
         self.reports_emitted = len(self.model.reports)
 
     def account_report(self, words):
+        """Drains the words of earlier messages at the mean rate of report_tready and fails when more than two
+        messages could still wait, which leaves the queue of four a margin for the random ready."""
         if self.report_percent == 0:
             return
         drained = (self.cycle - self.report_load_cycle) * self.report_percent / 100.0
-        self.report_load = max(0.0, self.report_load - drained) + words
         self.report_load_cycle = self.cycle
-        if self.report_load > 24:
+        while self.report_pending and drained >= self.report_pending[0]:
+            drained -= self.report_pending.pop(0)
+        if self.report_pending:
+            self.report_pending[0] -= drained
+        if words:
+            self.report_pending.append(words)
+        self.report_peak = max(self.report_peak, len(self.report_pending))
+        if len(self.report_pending) > 2:
             raise RuntimeError(f"{self.name}: report queue may fill at cycle {self.cycle}")
 
     def auto_settle(self):
@@ -420,6 +431,11 @@ class Builder:
         if duration:
             self.restore_cycle = self.cycle + duration
 
+    def release_reports(self, delay):
+        """While the report stream is held, both ready inputs return to always high delay cycles later."""
+        self.words.append(word(OP_READY, (delay << 16) | 100))
+        self.act("release_reports")
+
     def restored(self):
         if self.report_percent == 0:
             self.act("block_reports", False)
@@ -564,7 +580,7 @@ def check_variants(builder):
 # SHARED SET-UP
 class Services:
     """Offers on one VLAN, each service with a UDP and a TCP endpoint on a server of its own. Instance IDs are drawn
-    until every offer finds a free home row, because the offer table has no kick-out."""
+    until every offer finds a home row that is not live, so that the set-up starts no kick-out chain."""
 
     def __init__(self, builder, vlan, count, first_service=0x1000, ttl=0xFFFFFF, major=1):
         self.vlan = vlan
@@ -593,8 +609,11 @@ class Services:
         for index, instance in enumerate(instances):
             for tcp in (False, True):
                 okey = m.make_okey(first_service + index, instance, vlan, tcp)
-                if table.find_live(okey, now) is None and not table.add(m.Offer(okey, 0, 0, 1, (now + 100) & 0xFFFF), now):
+                if table.find_live(okey, now) is not None:
+                    continue
+                if not any(table.row_free(way, row, now) for way, row in enumerate(m.offer_rows(okey))):
                     return False
+                table.add(m.Offer(okey, 0, 0, 1, (now + 100) & 0xFFFF), now)
         return True
 
     def flow(self, index, tcp, client, client_port):
@@ -856,14 +875,20 @@ def run_sd_learning():
     for flow in mixed + many[11:]:
         b.packet(flow)
 
-    # OFFER TABLE FULL AT ONE PAIR OF ROWS
-    for okey in colliding_okeys(b, vlan, 3):
+    # THREE OFFERS ON ONE PAIR OF ROWS
+    # The third offer's chain runs round the two rows until the bound, and the offer in hand after the eighth move is
+    # dropped. Which of the three that is depends on the exact count.
+    colliding = colliding_okeys(b, vlan, 3)
+    for okey in colliding:
         offer_service(b, okey, SERVER_NET | 0x0800, 30700)
     b.quiet()
+    subscribe_okeys(b, colliding, vlan, CLIENT_NET | 0x0290, 41100)
+    for index in range(3):
+        b.packet(Flow(vlan, False, CLIENT_NET | 0x0290 | index, 41100 + index, SERVER_NET | 0x0800, 30700))
 
-    # OFFER TABLE FULL AT TWO ROWS HELD BY DIFFERENT OFFERS
-    # The new offer's way 0 home holds one offer and its way 1 home another, whose own other homes are free. Only a
-    # kick-out could place it, and the offer table has none.
+    # KICK-OUT PLACES AN OFFER
+    # The new offer's way 0 home holds one offer and its way 1 home another. The offer that it displaces moves to its
+    # own way 1 home, which is free.
     blocker, first, second, third = crossing_okeys(b, vlan)
     for index, okey in enumerate((blocker, first, second, third)):
         offer_service(b, okey, SERVER_NET | 0x0810 | index, 30710 + index)
@@ -877,6 +902,27 @@ def run_sd_learning():
     b.quiet()
     for flow in crossing:
         b.packet(flow)
+
+    # CHAINS OF EIGHT AND NINE MOVES
+    # Nine offers lie on one chain, the way 1 residents placed last so that their way 0 homes are taken. In the first
+    # chain the last offer is stopped before the new offer arrives, so the eighth move ends in a free row. In the
+    # second the eighth move displaces the ninth offer, which is dropped although its other home is free.
+    solver = RowSolver(range(13, 45), m.offer_rows, 8)
+    for number, stop_last in enumerate((True, False)):
+        new, blocker, chain = offer_chain(b, solver, vlan)
+        servers = [(SERVER_NET | 0x0900 | number << 5 | index, 30800 + index) for index in range(len(chain) + 2)]
+        placed = chain[0::2] + chain[1::2] + [blocker]
+        offered = dict(zip(chain + [blocker, new], servers))
+        offer_okeys(b, placed, offered, vlan)
+        if stop_last:
+            b.sd([m.sd_entry(0x01, chain[-1] >> 29, (chain[-1] >> 13) & 0xFFFF, 1, 0)], [], vlan=vlan)
+        b.quiet()
+        offer_okeys(b, [new], offered, vlan)
+        b.quiet()
+        client = CLIENT_NET | 0x02A0 | number << 4
+        subscribe_okeys(b, chain + [blocker, new], vlan, client, 41200)
+        for index, okey in enumerate(chain + [blocker, new]):
+            b.packet(Flow(vlan, False, client | index, 41200 + index, *offered[okey]))
 
     # CLIENT BELOW THE SERVER, OPTIONS AT ODD OFFSETS, TRUNCATED OPTION HEADER
     low_client = Flow(vlan, False, 0x09000001, 41070, tagged_server, 30620)
@@ -909,6 +955,43 @@ def run_sd_learning():
 def offer_service(builder, okey, address, port):
     builder.sd([m.sd_entry(0x01, okey >> 29, (okey >> 13) & 0xFFFF, 1, 100, 0, 1)], [m.endpoint_option(address, False, port)],
                vlan=(okey >> 1) & 0xFFF)
+
+
+def offer_okeys(builder, okeys, servers, vlan):
+    entries = [m.sd_entry(0x01, okey >> 29, (okey >> 13) & 0xFFFF, 1, 100, index, 1) for index, okey in enumerate(okeys)]
+    builder.sd(entries, [m.endpoint_option(servers[okey][0], False, servers[okey][1]) for okey in okeys], vlan=vlan)
+
+
+def subscribe_okeys(builder, okeys, vlan, client, client_port):
+    """One client endpoint for each offer key, client + index and client_port + index."""
+    entries = [m.sd_entry(0x06, okey >> 29, (okey >> 13) & 0xFFFF, 1, 30, index, 1) for index, okey in enumerate(okeys)]
+    options = [m.endpoint_option(client | index, False, client_port + index) for index in range(len(okeys))]
+    builder.sd(entries, options, vlan=vlan)
+    builder.quiet()
+
+
+def offer_chain(builder, solver, vlan, length=9):
+    """Offer keys N, W and a chain A0 to A8 on rows that are free in both ways. N and W have the way 0 home of A0 and
+    a way 1 home of their own. A(2i) has the way 0 home of A(2i-1) and the way 1 home of A(2i+1)."""
+    rng = builder.random
+    tables = builder.model.offers.ways
+    while True:
+        parity = rng.randrange(2)
+        pool = [row for row in range(256) if bin(row).count("1") % 2 == parity]
+        way0 = [row for row in rng.sample(pool, 6) if tables[0][row] is None]
+        way1 = [row for row in rng.sample(pool, 6) if tables[1][row] is None]
+        if len(set(way0)) == 6 and len(set(way1)) == 6:
+            break
+
+    def solved(row0, row1):
+        while True:
+            base = m.make_okey(rng.randrange(0x8000, 0xFFFF), rng.randrange(1, 0xFFFF), vlan, False)
+            okey = solver.solve(base, row0, row1)
+            if okey is not None:
+                return okey
+
+    chain = [solved(way0[(index + 1) // 2], way1[index // 2]) for index in range(length)]
+    return solved(way0[0], way1[5]), solved(way0[0], way1[5]), chain
 
 
 def crossing_okeys(builder, vlan):
@@ -1472,6 +1555,24 @@ def run_backpressure():
     b.restored()
     b.drain(32)
     b.read_counter(m.CNT["REPORT_DROP"])
+
+    # REPORTS ARRIVE WHILE A FULL QUEUE DRAINS
+    # Seven answers fill the queue and the output stage while report_tready is low. report_tready then rises a few
+    # cycles into five more configuration frames, one cycle later in each round, so that their answers meet the queue
+    # full or draining. The answers of the frames that can answer before the rise may be dropped.
+    for delay in range(8, 16):
+        b.quiet()
+        b.ready(100, 0)
+        for count in range(7):
+            b.config(m.OP_SET_POLICY, delay << 4 | count, b"\x00")
+        b.wait(60)
+        b.release_reports(delay)
+        for count in range(5):
+            b.config(m.OP_SET_POLICY, delay << 4 | 8 + count, b"\x00")
+            if count == delay // 4:
+                b.restored()
+        b.drain(16)
+
     b.ready(60, 40)
     for count in range(100):
         b.packet(rng.choice(flows))

@@ -45,9 +45,10 @@ DIVISOR_MIN = 2
 PINHOLE_ROWS = 512
 OFFER_ROWS = 256
 SD_MAX_BYTES = 2048
-REPORT_QUEUE_DEPTH = 16
+REPORT_QUEUE_DEPTH = 4
 MAX_MOVES = 16
-STASH_DEPTH = 8
+OFFER_MAX_MOVES = 8
+STASH_DEPTH = 4
 
 
 # HASH FUNCTIONS
@@ -393,9 +394,10 @@ class Offer:
 
 
 class OfferTable:
-    """No kick-out: an offer whose two home rows both hold live offers fails."""
+    """Cuckoo table with a bounded kick-out chain and no stash."""
 
-    def __init__(self):
+    def __init__(self, max_moves=OFFER_MAX_MOVES):
+        self.max_moves = max_moves
         self.ways = [[None] * OFFER_ROWS, [None] * OFFER_ROWS]
 
     def find_live(self, okey, now):
@@ -405,17 +407,31 @@ class OfferTable:
                 return offer
         return None
 
+    def row_free(self, way, row, now):
+        offer = self.ways[way][row]
+        return offer is None or not offer.live(now)
+
     def add(self, offer, now):
+        """Returns the offer that the chain dropped, or None when every offer is stored."""
         current = self.find_live(offer.okey, now)
         if current is not None:
             current.address, current.port, current.major, current.expiry = offer.address, offer.port, offer.major, offer.expiry
-            return True
-        for way, row in enumerate(offer_rows(offer.okey)):
-            old = self.ways[way][row]
-            if old is None or not old.live(now):
-                self.ways[way][row] = offer
-                return True
-        return False
+            return None
+        rows = offer_rows(offer.okey)
+        for way in (0, 1):
+            if self.row_free(way, rows[way], now):
+                self.ways[way][rows[way]] = offer
+                return None
+
+        hand = offer
+        way = 0
+        for _ in range(self.max_moves + 1):
+            row = offer_rows(hand.okey)[way]
+            hand, self.ways[way][row] = self.ways[way][row], hand
+            if hand is None or not hand.live(now):
+                return None
+            way = 1 - way
+        return hand
 
     def delete(self, okey):
         for way, row in enumerate(offer_rows(okey)):
@@ -589,6 +605,7 @@ class Firewall:
         self.idle = 0
         self.aging_pending = False
         self.report_blocked = False
+        self.report_releasing = False
         self.report_held = 0
 
     def tb_reset(self, asserted):
@@ -662,15 +679,21 @@ class Firewall:
 
     # REPORTS
     def block_reports(self, blocked):
-        """While the report stream is held, the queue takes 16 messages and the output stage up to three more words.
-        Only one-word messages are raised while it is held."""
+        """While the report stream is held, the queue takes four messages and the output stage up to three more
+        words. Only one-word messages are raised while it is held."""
         self.report_blocked = blocked
+        self.report_releasing = False
         self.report_held = 0
+
+    def release_reports(self):
+        """The held report stream is released at a cycle that the program does not fix, so from now on a message
+        beyond the queue may be dropped or kept."""
+        self.report_releasing = True
 
     def report(self, message):
         if self.report_blocked:
             self.report_held += 1
-            if self.report_held > REPORT_QUEUE_DEPTH + 3:
+            if self.report_held > REPORT_QUEUE_DEPTH + 3 and not self.report_releasing:
                 self.counters.add("REPORT_DROP")
                 return
             if self.report_held > REPORT_QUEUE_DEPTH:
@@ -743,9 +766,10 @@ class Firewall:
                 for option in entry.endpoints:
                     okey = make_okey(entry.service, entry.instance, vlan, option.tcp)
                     offer = Offer(okey, option.address, option.port, entry.major, self.expiry_for(entry.ttl))
-                    if not self.offers.add(offer, self.now):
+                    dropped = self.offers.add(offer, self.now)
+                    if dropped is not None:
                         self.counters.add("OFFER_FAIL")
-                        self.report(offer_fail_message(okey, option.address, option.port))
+                        self.report(offer_fail_message(dropped.okey, dropped.address, dropped.port))
             elif entry.kind == 0x01:
                 self.offers.delete(make_okey(entry.service, entry.instance, vlan, False))
                 self.offers.delete(make_okey(entry.service, entry.instance, vlan, True))

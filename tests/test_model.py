@@ -204,6 +204,95 @@ class TableTest(unittest.TestCase):
         self.assertEqual(table.age(5), 0)
 
 
+class OfferTableTest(unittest.TestCase):
+    def setUp(self):
+        self.solver = g.RowSolver(range(13, 45), m.offer_rows, 8)
+        self.rng = random.Random(5)
+
+    def offer(self, row0, row1, expiry=100):
+        okey = self.solver.solve(self.rng.getrandbits(45), row0, row1)
+        return m.Offer(okey, self.rng.getrandbits(32), self.rng.getrandbits(16), 1, expiry)
+
+    def chain(self, table, length):
+        """Offers on rows 0, 3, 5, ... of way 0 and 6, 9, 10, ... of way 1, placed as the generator places them."""
+        way0 = [0, 3, 5, 6, 9, 10]
+        way1 = [6, 9, 10, 12, 15, 17]
+        chain = [self.offer(way0[(index + 1) // 2], way1[index // 2]) for index in range(length)]
+        blocker = self.offer(way0[0], way1[5])
+        for offer in chain[0::2] + chain[1::2] + [blocker]:
+            self.assertIsNone(table.add(offer, 0))
+        return chain, blocker, self.offer(way0[0], way1[5])
+
+    def test_homes_before_kick_out(self):
+        table = m.OfferTable()
+        first = self.offer(20, 5)
+        second = self.offer(20, 5)
+        self.assertIsNone(table.add(first, 0))
+        self.assertIsNone(table.add(second, 0))
+        self.assertEqual((table.ways[0][20], table.ways[1][5]), (first, second))
+        again = m.Offer(second.okey, 7, 8, 2, 40)
+        self.assertIsNone(table.add(again, 0))
+        self.assertEqual((table.ways[1][5].address, table.ways[1][5].expiry), (7, 40))
+        self.assertIs(table.ways[0][20], first)
+
+    def test_first_move_places_the_offer(self):
+        table = m.OfferTable()
+        moved = self.offer(30, 6)
+        blocker = self.offer(30, 9)
+        new = self.offer(30, 9)
+        for offer in (moved, blocker):
+            table.add(offer, 0)
+        self.assertIsNone(table.add(new, 0))
+        self.assertEqual((table.ways[0][30], table.ways[1][6], table.ways[1][9]), (new, moved, blocker))
+
+    def test_chain_of_eight_moves_ends_in_a_free_row(self):
+        table = m.OfferTable()
+        chain, blocker, new = self.chain(table, 9)
+        table.delete(chain[8].okey)
+        self.assertIsNone(table.add(new, 0))
+        self.assertTrue(all(table.find_live(offer.okey, 0) for offer in chain[:8] + [blocker, new]))
+
+    def test_ninth_offer_is_dropped(self):
+        table = m.OfferTable()
+        chain, blocker, new = self.chain(table, 9)
+        self.assertIs(table.add(new, 0), chain[8])
+        self.assertIsNone(table.find_live(chain[8].okey, 0))
+        self.assertTrue(all(table.find_live(offer.okey, 0) for offer in chain[:8] + [blocker, new]))
+        self.assertIs(table.ways[0][9], chain[7])
+
+    def test_chain_round_two_rows(self):
+        table = m.OfferTable()
+        offers = [self.offer(40, 12) for _ in range(3)]
+        table.add(offers[0], 0)
+        table.add(offers[1], 0)
+        self.assertIs(table.add(offers[2], 0), offers[2])
+        self.assertEqual((table.ways[0][40], table.ways[1][12]), (offers[1], offers[0]))
+
+    def test_expired_row_ends_the_chain(self):
+        table = m.OfferTable()
+        moved = self.offer(60, 23)
+        expired = self.offer(60, 23, expiry=5)
+        blocker = self.offer(60, 20)
+        for offer in (moved, expired, blocker):
+            table.add(offer, 0)
+        self.assertIs(table.ways[1][23], expired)
+        new = self.offer(60, 20)
+        self.assertIsNone(table.add(new, 5))
+        self.assertEqual((table.ways[0][60], table.ways[1][23], table.ways[1][20]), (new, moved, blocker))
+
+    def test_offer_fail_reports_the_dropped_offer(self):
+        fw = m.Firewall()
+        chain, _, new = self.chain(fw.offers, 9)
+        entry = m.sd_entry(0x01, new.okey >> 29, (new.okey >> 13) & 0xFFFF, 1, 100, 0, 1)
+        option = m.endpoint_option(new.address, new.okey & 1 == 1, new.port)
+        fw.frame(m.sd_frame(1, 2, m.sd_payload([entry], [option])), 0, (new.okey >> 1) & 0xFFF)
+        dropped = chain[8]
+        self.assertEqual(fw.counters.low[m.CNT["OFFER_FAIL"]], 1)
+        self.assertEqual([word.value for word in fw.reports[-1].words],
+                         [(m.MSG_OFFER_FAIL << 56) | dropped.okey, (dropped.address << 16) | dropped.port])
+        self.assertEqual(fw.offers.find_live(new.okey, 0).address, new.address)
+
+
 class FrameTest(unittest.TestCase):
     def test_classes(self):
         udp = m.ip_frame(False, 1, 2, 3, 4)

@@ -33,7 +33,7 @@ define run_stage
 	@touch $(STAMPS)/$(1).$(3)
 endef
 
-.PHONY: synth scan floorplan pdn place stitch cts grt route final gds views clock-checks clock-checks-bad power-sources signoff constraints check check-damaged flow-ci clean ci
+.PHONY: synth scan floorplan pdn place stitch cts grt route final gds views clock-checks clock-checks-bad power-sources signoff constraints check check-damaged flow-ci clean ci model scan-sim xcheck
 
 # STAGES
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
@@ -171,3 +171,16 @@ ci: flow-ci
 	python3 tests/test_model.py
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci_function
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_place.odb --out build/signoff/ci_early
+
+# OWN SIMULATIONS AND MODELS
+# The Murphi models need the Debian package rumur and run outside CI.
+model:
+	model/run_models.sh
+
+scan-sim: stitch
+	tests/scan/scan_shift.sh
+	tests/scan/scan_shift.sh --break
+
+xcheck: synth
+	tests/xcheck/xcheck.sh
+	tests/xcheck/xcheck.sh --break

@@ -45,9 +45,10 @@ export SETUP_MARGIN := 0.05
 export HOLD_MARGIN := 0.08
 
 # ROUTING
-# Global-route adjustments by layer. Metal2 and Metal3 carry the pin access, so they are kept
-# emptier, but 0.65 and 0.50 there overflowed at the west mouth of the offer channel.
-export LAYER_ADJUSTMENTS := Metal2 0.40 Metal3 0.25 Metal4 0.10 Metal5 0.05
+# Global-route adjustments by layer. Metal2 carries most pin access and is kept emptier. Metal3
+# and Metal5 carry the offer channel's traffic west through its mouth, where 0.50 and 0.25 on
+# Metal3 overflowed.
+export LAYER_ADJUSTMENTS := Metal2 0.40 Metal3 0.15 Metal4 0.10 Metal5 0.05
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # STREAM

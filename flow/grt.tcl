@@ -18,7 +18,8 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 }
 
 # GLOBAL ROUTE
-global_route -congestion_iterations 100 -congestion_report_file $reports/7_grt_congestion.rpt -verbose
+# The first route may keep some overflow, since the repairs change it. The last one may not.
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $reports/7_grt_congestion.rpt -verbose
 
 # TIMING REPAIR
 estimate_parasitics -global_routing
@@ -26,23 +27,35 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow
 set hold_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 puts [format "global route: setup %.3f ns at slow, hold %.3f ns at fast" $setup_before $hold_before]
 # Nets between the channels detour around the SRAM strips, so their routed length is
-# buffered first.
-# Without -allow_congestion the incremental route stopped with GRT-0232 at the offer channel's
-# west mouth. The repairs then route through some overflow, and the whole design is routed
-# again below, where no overflow may remain.
-if {$setup_before < 0 || $hold_before < 0} {
+# repaired here. Without -allow_congestion the incremental route stopped with GRT-0232 at the offer channel's
+# west mouth. The repairs therefore route through some overflow, and the whole design is routed
+# again after each round. A detour around an SRAM strip lengthens a weak gate's slope long
+# before the library's limit, so repair here works to a slope of 1.0 ns, which buffers those
+# nets.
+set_max_transition 1.0 [current_design]
+for {set round 1} {$round <= 2} {incr round} {
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+  if {$setup_slack >= 0 && $hold_slack >= 0} {
+    break
+  }
   global_route -start_incremental -allow_congestion
   if {[catch {
     repair_design
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     repair_shift_hold $::env(HOLD_MARGIN)
-    global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_repair.rpt
+    global_route -end_incremental
   } message]} {
-    puts "repair at global route stopped: $message"
+    puts "repair at global route, round $round: $message"
   }
   detailed_placement
   check_placement -verbose
+  global_route -congestion_iterations 100 -allow_congestion -verbose
+  estimate_parasitics -global_routing
+  puts [format "global route after repair round %d: setup %.3f ns at slow, hold %.3f ns at fast" $round \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 }
 
 # The route that detailed routing follows has no overflow.

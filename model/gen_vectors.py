@@ -1166,6 +1166,10 @@ def run_kickout():
     stashed = [solved_flow(b, solver, services, 1, index % 2 == 1, row0, row1) for index in range(13)]
     static_hand = solved_flow(b, solver, services, 1, False, row0, row1)
     probe_rows = free_rows(b)
+    neighbours = Services(b, vlan=0x0C1, count=1)
+    b.quiet()
+    queued = [[solved_flow(b, solver, services, 1, index % 2 == 1, row0, row1) for index in range(3)] +
+              [solved_flow(b, solver, neighbours, 0, False, row0, row1)] for _ in range(3)]
 
     def fill(path):
         for flow in stashed:
@@ -1176,6 +1180,19 @@ def run_kickout():
     def section(path):
         path.static(static_hand, sequence=0x81)
         path.quiet()
+
+        # FAILURES QUEUED BEHIND A HELD REPORT STREAM
+        # Four failures wait in each round, the first in the output stage, the second in the head register and
+        # two in queue places. Key bit 98 (VLAN bit 1) is set in the third failure and clear in the fourth, and the
+        # places move on by two in each round, so one round pops the fourth from a place while another place still
+        # holds the third.
+        for flows in queued:
+            path.ready(100, 0)
+            subscribe_flows(path, services, flows[:3], 600)
+            subscribe_flows(path, neighbours, flows[3:], 600)
+            path.quiet()
+            path.ready(100, 100)
+            path.drain(32)
         for flow in rng.sample(statics, 16) + walls + stashed + [static_hand]:
             path.packet(flow, reverse=rng.random() < 0.5)
 
@@ -1194,6 +1211,18 @@ def run_kickout():
         path.static(stashed[3], sequence=0x87)
         path.quiet()
         path.read_counters(["PH_INSERT", "PH_REFRESH", "PH_FAIL", "HIT"])
+
+        # STASH REFRESH BY ONE OR TWO SECONDS
+        # The candidate expiry lies next to the stored one, and now is then run on to one second before the later of
+        # the two, where only the later expiry keeps the entry live.
+        held = next(entry for entry in path.model.pinholes.stash if entry.key == stashed[2].key)
+        stored = (held.expiry - path.model.now) & 0xFFFF
+        candidate = stored - 1 if stored & 2 else stored + 2
+        subscribe_flows(path, services, [stashed[2]], candidate - 1)
+        path.quiet()
+        path.tb_run(max(stored, candidate) - 1)
+        path.packet(stashed[2])
+        path.read_counters(["PH_REFRESH", "HIT"])
 
         # STASH DRAINS INTO FREED ROWS
         path.static(walls[1], add=False, sequence=0x84)
@@ -1859,6 +1888,54 @@ def run_time_lost():
     b.tb_step()
     b.packet(short_lived)
     b.packet(long_lived)
+    b.settle()
+    b.read_counters(["TIME_LOST", "PH_AGED"])
+
+    # EXPIRED ROWS ACROSS A WRAP OF NOW
+    # Offers A and B share both homes, so A lies in way 0 and B in way 1, and each has a learned pinhole. Lost time
+    # at a divisor of 2 then moves now on by more than 32768 seconds, where a row that aging left in place would be
+    # live again. The tick count of the bench is only known to a few ticks, and no check below depends on it.
+    wrap_server = SERVER_NET | 0x0E01
+    offered = colliding_okeys(b, vlan, 2)
+    for index, okey in enumerate(offered):
+        entry = m.sd_entry(0x01, okey >> 29, (okey >> 13) & 0xFFFF, 1, 6, 0, 1)
+        b.sd([entry], [m.endpoint_option(wrap_server, False, 30700 + index)], vlan=vlan)
+        b.quiet()
+    client = CLIENT_NET | 0x0E10
+    subscribe_okeys(b, offered, vlan, client, 49800)
+    wrapped = [Flow(vlan, False, client | index, 49800 + index, wrap_server, 30700 + index) for index in range(2)]
+    for flow in wrapped:
+        b.packet(flow)
+
+    # A subscribe for an absent offer makes the last controller read of each way an empty row, so that an aging scan
+    # that judges a stale read instead of its own clears nothing.
+    while True:
+        absent = m.make_okey(b.random.randrange(0x4000, 0x8000), b.random.randrange(1, 0xFFFF), vlan, False)
+        if all(b.model.offers.ways[way][row] is None for way, row in enumerate(m.offer_rows(absent))):
+            break
+    subscribe_okeys(b, [absent], vlan, client | 0x80, 49900)
+    b.config(m.OP_SET_PRESCALER, 7, (2).to_bytes(4, "big"))
+    b.tb_set(b.tb_count + 1)
+    b.mark()
+    wrap_ticks = 33600
+    b.until(2 * wrap_ticks + 100)
+    for start in range(0, wrap_ticks, 128):
+        b.ticks(min(128, wrap_ticks - start))
+        b.act("settle")
+        # The TIME_LOST report accepts any now, because the cases before leave now known to a few seconds only.
+        if start == 0:
+            if b.words[-1] >> 120 & 0xFF != m.MSG_TIME_LOST:
+                raise RuntimeError("time_lost: the wrap did not declare lost time")
+            b.words[-1] |= (4 << 160) | 0xFFFF
+            b.words[-1] &= ~(0xFFFF << 64)
+    b.config(m.OP_SET_PRESCALER, 8, m.DIVISOR_RESET.to_bytes(4, "big"))
+    b.wait(40)
+    b.tb_step()
+    for flow in wrapped:
+        b.packet(flow)
+    subscribe_okeys(b, offered, vlan, client, 49800)
+    for flow in wrapped:
+        b.packet(flow)
     b.settle()
     b.read_counters(["TIME_LOST", "PH_AGED"])
     return b

@@ -24,7 +24,7 @@ type
     kind: kind_t;
   end;
 
-  message_t: enum { PLACE, REFRESH, SWAP, REMOVE, AGE_CLEAR };
+  message_t: enum { PLACE, REFRESH, SWAP, PUT_BACK, REMOVE, AGE_CLEAR };
   operation_t: enum { LEARN, ADD_STATIC, DELETE, DRAIN };
   control_t: enum { IDLE, READ, DECIDE, CHAIN_READ, CHAIN_DECIDE };
   scan_state_t: enum { SCAN_IDLE, SCAN_READ, SCAN_OFFERED };
@@ -47,6 +47,7 @@ var
   home_row: array[way_t] of entry_t;
   stash: array[stash_index_t] of entry_t;
   inflight: entry_t;
+  written: entry_t;                      -- last entry the chain wrote
 
   -- CONTROLLER
   control: control_t;
@@ -189,6 +190,10 @@ begin
     if old.kind != LEARNED then
       error "SWAP sent to a static or expired row";
     end;
+  case PUT_BACK:
+    if old.valid & !holds(old, written.key) then
+      error "PUT_BACK sent to a row that holds another entry";
+    end;
   case REMOVE:
     if old.valid & !holds(old, e.key) then
       error "REMOVE sent to a row that holds another key";
@@ -234,6 +239,7 @@ begin
   undefine snapshot;
   undefine from_way;
   undefine moves;
+  make_empty(written);
 end;
 
 procedure stash_or_drop(e: entry_t; displaced: boolean);
@@ -339,6 +345,7 @@ begin
     victim := snapshot[w];
     if !done & victim.kind != STATIC then
       deliver(w, SWAP, fresh);
+      written := fresh;
       commit_insert(job_key, fresh.kind = STATIC);
       done := true;
       displace(victim, w, 1);
@@ -394,11 +401,14 @@ begin
   finish_job();
 end;
 
+-- With the other home static, the entry in hand goes back where it came from and
+-- takes out the entry written there, unless that entry is static too.
 procedure decide_move();
 var
   target_way: way_t;
   target: entry_t;
   hand: entry_t;
+  back: entry_t;
   count: moves_t;
 begin
   target_way := 1 - from_way;
@@ -414,9 +424,18 @@ begin
     finish_job();
   elsif target.kind != STATIC then
     deliver(target_way, SWAP, hand);
+    written := hand;
     count := moves + 1;
     undefine snapshot;
     displace(target, target_way, count);
+  elsif written.kind != STATIC then
+    cover "entry in hand sent back" true;
+    back := written;
+    deliver(from_way, PUT_BACK, hand);
+    written := hand;
+    count := moves + 1;
+    undefine snapshot;
+    displace(back, from_way, count);
   else
     stash_or_drop(hand, true);
     cover "other home static" true;
@@ -437,6 +456,7 @@ begin
     make_empty(stash[i]);
   end;
   make_empty(inflight);
+  make_empty(written);
   control := IDLE;
   undefine job_operation;
   undefine job_key;
@@ -663,6 +683,7 @@ ruleset k: key_t do
       expire_copy(stash[i], k);
     end;
     expire_copy(inflight, k);
+    expire_copy(written, k);
   end;
 end;
 

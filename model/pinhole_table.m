@@ -1,19 +1,23 @@
--- Left out: the table clear after reset, the offer table, the hash functions
--- and the 16-bit expiry wrap. Every key has the same two homes (row 0 of way 0,
--- row 1 of way 1), so every request collides, and the other row of each way is
--- scanned but never used. A learned entry stays live until an expiry event for
--- its key, and expiry never moves back, which the aging pass guarantees in the
--- design. Because all keys share their homes, one lookup read serves every key,
--- and each lookup checks all of them.
+-- Left out: the table clear after reset, the clock gate, the offer table, the
+-- hash functions, the expiry values with their 16-bit wrap, and the PH_AGED
+-- counter. Every key has the same two homes (row 0 of way 0, row 1 of way 1),
+-- so every request collides, and the other row of each way is scanned but never
+-- used. A learned entry stays live until an expiry event for its key, expiry
+-- never moves back, and a learn always carries a later expiry than the entry it
+-- refreshes, so the refresh write that the RTL skips for an earlier expiry never
+-- occurs here. Because all keys share their homes, one lookup read serves every
+-- key, and each lookup checks all of them. With the clock gate closed, an offer
+-- is taken at the end of slot 2 rather than slot 1, and its clear still runs in
+-- the same slot 3. The report queue may take PH_FAIL at any edge.
 
 const
   ROWS: 2;
   KEYS: 4;
   STASH_DEPTH: 1;
   MAX_KICKS: 2;
-  JOB_LIMIT: 6;                          -- cycles from acceptance to idle
-  REQUEST_LIMIT: 11;                     -- cycles a request waits for acceptance
-  CLEAR_LIMIT: 5;                        -- cycles from scan result to executed clear
+  JOB_LIMIT: 14;                         -- edges from acceptance to idle, report wait excluded
+  REQUEST_LIMIT: 14;                     -- edges a request waits, report wait excluded
+  CLEAR_DELAY: 5;                        -- edges from scan read to clear
 
 type
   way_t: 0..1;
@@ -22,7 +26,9 @@ type
   slot_t: 0..3;
   stash_index_t: 0..STASH_DEPTH-1;
   moves_t: 1..MAX_KICKS;
-  age_t: 0..12;
+  age_t: 0..15;
+  delay_t: 0..CLEAR_DELAY;
+  way_flags_t: array[way_t] of boolean;
 
   kind_t: enum { LEARNED, EXPIRED, STATIC };
 
@@ -41,8 +47,10 @@ type
     data: entry_t;
   end;
 
-  control_t: enum { IDLE, DECIDE, CHAIN_READ, CHAIN_DECIDE };
+  state_t: enum { IDLE, START, WAIT_ROW, EVAL, APPLY, STASH };
   operation_t: enum { LEARN, ADD_STATIC, DELETE, DRAIN };
+  hand_action_t: enum { HAND_KEEP, HAND_CLEAR, HAND_VICTIM, HAND_ENTRY };
+  data_select_t: enum { DATA_ZERO, DATA_ENTRY, DATA_HAND };
 
   request_t: record
     valid: boolean;
@@ -50,11 +58,29 @@ type
     key: key_t;
   end;
 
+  port_t: record
+    read: boolean;
+    write: boolean;
+    row: row_t;
+  end;
+
+  plan_t: record
+    hand: hand_action_t;
+    entry_from_hand: boolean;
+    stash_refresh: boolean;
+    stash_delete: boolean;
+    drain_remove: boolean;
+    to_stash: boolean;
+    next_read: boolean;
+    insert: boolean;                     -- insert or refresh takes effect
+    delete: boolean;
+  end;
+
   clear_t: record
     valid: boolean;
     row: row_t;
     stale: boolean;                      -- row written since the scan read it
-    age: age_t;
+    delay: delay_t;                      -- edges since the scan read
   end;
 
   expect_t: enum { ABSENT, PRESENT_LEARNED, PRESENT_STATIC };
@@ -73,25 +99,45 @@ var
   lookup_expected: array[key_t] of boolean;
 
   -- CONTROLLER
-  control: control_t;
-  job_operation: operation_t;
-  job_key: key_t;
-  job_index: stash_index_t;
+  state: state_t;
+  job_kind: operation_t;
+  first: boolean;
+  entry: entry_t;                        -- request entry, later the last entry written
+  entry_placed: boolean;                 -- entry register holds a copy of a table entry
+  hand: entry_t;
+  target_way: way_t;
+  moves: moves_t;
+  drain_index: stash_index_t;
+  stash_from_hand: boolean;
   job_age: age_t;
   request: request_t;
   request_age: age_t;
+
+  -- ROWS READ BY THE STEP
+  row_live: way_flags_t;
+  row_static: way_flags_t;
+  row_match: way_flags_t;
+  victim: entry_t;
+  stash_hit: array[stash_index_t] of boolean;
+  stash_match: array[stash_index_t] of boolean;
+
+  -- PLAN AND PORT REGISTERS
+  plan: plan_t;
+  port: array[way_t] of port_t;
+  port_data: data_select_t;
+
+  -- STASH AND PENDING CLEARS
   stash: array[stash_index_t] of entry_t;
-  inflight: entry_t;
-  from_way: way_t;
-  moves: moves_t;
   pending: array[way_t] of clear_t;
 
   -- AGING SCAN
-  scan_address: row_t;
-  scan_busy: boolean;
   scan_row: row_t;
-  scan_killed: array[way_t] of boolean;
-  scan_stale: array[way_t] of boolean;
+  scan_read: boolean;
+  scan_evaluate: boolean;
+  scan_advance: boolean;
+  scan_discard: way_flags_t;
+  scan_stale: way_flags_t;
+  scan_delay: delay_t;
   offer: array[way_t] of clear_t;
 
   -- REFERENCE
@@ -99,8 +145,8 @@ var
   committed: boolean;
 
   -- PORT ACTIVITY OF ONE EDGE
-  port_used: array[way_t] of boolean;
-  write_strobe: array[way_t] of boolean;
+  port_used: way_flags_t;
+  write_strobe: way_flags_t;
   write_address: array[way_t] of row_t;
   read_now: array[way_t] of read_t;
 
@@ -127,6 +173,27 @@ begin
   return e.key = k;
 end;
 
+function stash_full(): boolean;
+begin
+  for i: stash_index_t do
+    if !stash[i].valid then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function failing(): boolean;
+begin
+  return state = STASH & stash_full();
+end;
+
+-- A dropped entry in hand is hidden from lookups while its report waits.
+function hand_shown(): boolean;
+begin
+  return hand.valid & !failing();
+end;
+
 function lookup_hits(k: key_t): boolean;
 var
   found: boolean;
@@ -142,7 +209,7 @@ begin
       found := true;
     end;
   end;
-  if holds(inflight, k) & is_live(inflight) then
+  if hand_shown() & holds(hand, k) & is_live(hand) then
     found := true;
   end;
   return found;
@@ -165,10 +232,37 @@ begin
       count := count + 1;
     end;
   end;
-  if holds(inflight, k) & is_live(inflight) then
+  if hand_shown() & holds(hand, k) & is_live(hand) then
     count := count + 1;
   end;
   return count;
+end;
+
+function hand_in_step(): boolean;
+begin
+  if !hand.valid then
+    return true;
+  end;
+  switch state
+  case WAIT_ROW, EVAL, APPLY:
+    return !first;
+  case STASH:
+    return stash_from_hand;
+  else
+    return false;
+  end;
+end;
+
+function drop_allowed(i: stash_index_t): boolean;
+begin
+  switch state
+  case IDLE:
+    return true;
+  case START, WAIT_ROW:
+    return job_kind != DRAIN | drain_index != i;
+  else
+    return false;
+  end;
 end;
 
 procedure make_empty(var e: entry_t);
@@ -183,7 +277,7 @@ begin
   c.valid := false;
   undefine c.row;
   undefine c.stale;
-  undefine c.age;
+  undefine c.delay;
 end;
 
 procedure expire_copy(var e: entry_t; k: key_t);
@@ -199,6 +293,12 @@ procedure tick(var age: age_t; limit: age_t);
 begin
   assert age < limit "progress bound exceeded";
   age := age + 1;
+end;
+
+procedure delay_step(var delay: delay_t);
+begin
+  assert delay < CLEAR_DELAY "aging clear outlives its delay";
+  delay := delay + 1;
 end;
 
 -- REFERENCE TABLE
@@ -237,7 +337,7 @@ begin
   case LOOKUP:
     assert slot = 0 "lookup read outside its slot";
   case CONTROLLER:
-    assert slot = 1 | slot = 3 "controller read outside its slots";
+    assert slot = 1 "controller read outside slot 1";
   case AGING:
     assert slot = 2 "aging read outside its slot";
   end;
@@ -249,7 +349,7 @@ begin
 end;
 
 -- The controller is the only caller, so it is the only writer of the macros.
-procedure write_row(w: way_t; r: row_t; e: entry_t; clearing: boolean);
+procedure write_row(w: way_t; r: row_t; e: entry_t);
 begin
   assert slot = 1 | slot = 3 "controller write outside its slots";
   assert !port_used[w] "two accesses on one port in one cycle";
@@ -258,7 +358,7 @@ begin
   write_address[w] := r;
 
   -- mark every clear still derived from an older read of this row
-  if scan_busy then
+  if scan_evaluate then
     if scan_row = r then
       scan_stale[w] := true;
     end;
@@ -268,7 +368,7 @@ begin
       offer[w].stale := true;
     end;
   end;
-  if pending[w].valid & !clearing then
+  if pending[w].valid & slot != 3 then
     if pending[w].row = r then
       pending[w].stale := true;
     end;
@@ -277,10 +377,76 @@ begin
   macro[w][r] := e;
 end;
 
+procedure execute_clear(w: way_t);
+var
+  empty: entry_t;
+begin
+  make_empty(empty);
+  assert pending[w].valid "slot 3 write without a pending clear";
+  assert pending[w].row = port[w].row "slot 3 write to another row";
+  assert pending[w].delay = CLEAR_DELAY "aging clear off its fixed delay";
+  assert !pending[w].stale "aging clear erases a row written after its scan read";
+  assert !is_live(macro[w][pending[w].row]) "aging clear erases a live entry";
+  cover "aging clear executed" true;
+  if state != IDLE then
+    cover "aging clear during a job" true;
+  end;
+  write_row(w, pending[w].row, empty);
+end;
+
+-- Slot 1 carries every job access and slot 3 only the pending clears.
+procedure port_access();
+var
+  data: entry_t;
+begin
+  for w: way_t do
+    if port[w].write then
+      if slot = 3 then
+        execute_clear(w);
+      else
+        switch port_data
+        case DATA_ZERO:
+          make_empty(data);
+        case DATA_ENTRY:
+          data := entry;
+        case DATA_HAND:
+          data := hand;
+        end;
+        write_row(w, port[w].row, data);
+      end;
+    elsif port[w].read then
+      read_row(w, port[w].row, CONTROLLER);
+    end;
+  end;
+end;
+
+procedure clear_ports();
+begin
+  for w: way_t do
+    port[w].read := false;
+    port[w].write := false;
+    undefine port[w].row;
+  end;
+  undefine port_data;
+end;
+
+procedure port_write(w: way_t);
+begin
+  port[w].write := true;
+  port[w].row := home(w);
+end;
+
+procedure port_read(w: way_t);
+begin
+  port[w].read := true;
+  port[w].row := home(w);
+end;
+
 function row_data(w: way_t): entry_t;
 begin
-  assert row_register[w].valid "row register empty when the controller decides";
+  assert row_register[w].valid "row register empty at the row edge";
   assert row_register[w].owner = CONTROLLER "row register holds another owner's read";
+  assert row_register[w].row = home(w) "row register holds another row";
   return row_register[w].data;
 end;
 
@@ -288,283 +454,517 @@ end;
 
 procedure finish_job();
 begin
-  if job_operation != DRAIN then
+  if job_kind != DRAIN then
     assert committed "request ended without taking effect";
   end;
   committed := false;
-  control := IDLE;
-  undefine job_operation;
-  undefine job_key;
-  undefine job_index;
+  state := IDLE;
+  undefine job_kind;
+  undefine first;
+  undefine entry;
+  undefine entry_placed;
+  undefine target_way;
+  undefine moves;
+  undefine drain_index;
+  stash_from_hand := false;
   undefine job_age;
 end;
 
--- An entry in hand that has expired is dropped silently, since it is aged out.
-procedure stash_or_drop(e: entry_t; displaced: boolean);
-var
-  placed: boolean;
+procedure start_job(operation: operation_t; e: entry_t; placed: boolean);
 begin
-  if !is_live(e) then
-    return;
-  end;
-  placed := false;
-  for i: stash_index_t do
-    if !placed & !is_live(stash[i]) then
-      stash[i] := e;
-      placed := true;
-    end;
-  end;
-  if displaced then
-    if !placed then
-      assert e.kind != STATIC "static entry dropped";
-      cover "displaced entry dropped" true;
-      expect[e.key] := ABSENT;
-    end;
-  elsif placed then
-    commit_insert(e.key, e.kind = STATIC);
-  else
-    commit_failure(e.key);
-    cover "insert failed" true;
-  end;
+  job_kind := operation;
+  first := true;
+  entry := e;
+  entry_placed := placed;
+  job_age := 0;
+  committed := false;
+  state := START;
 end;
 
-procedure displace(v: entry_t; w: way_t; count: moves_t);
-begin
-  assert v.kind = LEARNED "static or expired entry chosen as a victim";
-  if count = MAX_KICKS then
-    cover "kick-out bound reached" true;
-    stash_or_drop(v, true);
-    finish_job();
-  else
-    inflight := v;
-    from_way := w;
-    moves := count;
-    control := CHAIN_READ;
-  end;
-end;
-
-procedure read_homes();
-begin
-  for w: way_t do
-    read_row(w, home(w), CONTROLLER);
-  end;
-end;
-
-procedure decide_insert();
+procedure idle_step();
 var
   fresh: entry_t;
-  merged: entry_t;
-  done: boolean;
-  victim: entry_t;
+  found: boolean;
 begin
-  fresh.valid := true;
-  fresh.key := job_key;
-  if job_operation = ADD_STATIC then
-    fresh.kind := STATIC;
-  else
-    fresh.kind := LEARNED;
+  if request.valid then
+    fresh.valid := true;
+    fresh.key := request.key;
+    if request.operation = ADD_STATIC then
+      fresh.kind := STATIC;
+    else
+      fresh.kind := LEARNED;
+    end;
+    start_job(request.operation, fresh, false);
+    request.valid := false;
+    undefine request.operation;
+    undefine request.key;
+    undefine request_age;
+    return;
   end;
-  done := false;
 
-  -- refresh where the key is live
+  -- drain only while no expired entry waits to be dropped
   for i: stash_index_t do
-    if !done & holds(stash[i], job_key) & is_live(stash[i]) then
-      if stash[i].kind = LEARNED then
-        stash[i].kind := fresh.kind;
-      end;
-      done := true;
+    if stash[i].valid & !is_live(stash[i]) then
+      return;
     end;
   end;
-  for w: way_t do
-    if !done & holds(row_data(w), job_key) & is_live(row_data(w)) then
-      merged := row_data(w);
-      if merged.kind = LEARNED then
-        merged.kind := fresh.kind;
-      end;
-      write_row(w, home(w), merged, false);
-      done := true;
+  found := false;
+  for i: stash_index_t do
+    if !found & stash[i].valid then
+      start_job(DRAIN, stash[i], true);
+      drain_index := i;
+      found := true;
     end;
   end;
-  if done then
-    commit_insert(job_key, fresh.kind = STATIC);
-    finish_job();
-    return;
-  end;
-
-  -- free home, way 0 first
-  for w: way_t do
-    if !done & !is_live(row_data(w)) then
-      write_row(w, home(w), fresh, false);
-      done := true;
-    end;
-  end;
-  if done then
-    commit_insert(job_key, fresh.kind = STATIC);
-    finish_job();
-    return;
-  end;
-
-  -- kick out a learned home, way 0 first
-  for w: way_t do
-    victim := row_data(w);
-    if !done & victim.kind != STATIC then
-      write_row(w, home(w), fresh, false);
-      commit_insert(job_key, fresh.kind = STATIC);
-      done := true;
-      displace(victim, w, 1);
-    end;
-  end;
-  if done then
-    return;
-  end;
-
-  -- both homes static
-  stash_or_drop(fresh, false);
-  finish_job();
 end;
 
-procedure decide_delete();
+procedure register_rows();
 var
-  empty: entry_t;
+  seen: entry_t;
 begin
-  make_empty(empty);
   for w: way_t do
-    if holds(row_data(w), job_key) then
-      write_row(w, home(w), empty, false);
+    if first | w = target_way then
+      seen := row_data(w);
+      row_live[w] := is_live(seen);
+      row_static[w] := seen.valid & seen.kind = STATIC;
+      row_match[w] := holds(seen, entry.key);
     end;
   end;
+  if first then
+    for i: stash_index_t do
+      stash_hit[i] := holds(stash[i], entry.key) & is_live(stash[i]);
+      stash_match[i] := holds(stash[i], entry.key);
+    end;
+    if row_static[0] then
+      victim := row_data(1);
+    else
+      victim := row_data(0);
+    end;
+  else
+    victim := row_data(target_way);
+  end;
+end;
+
+procedure plan_first();
+var
+  v: way_t;
+  stash_found: boolean;
+begin
+  switch job_kind
+  case DELETE:
+    port_data := DATA_ZERO;
+    for w: way_t do
+      if row_match[w] then
+        port_write(w);
+      end;
+    end;
+    plan.stash_delete := true;
+    plan.delete := true;
+
+  case DRAIN:
+    if !row_live[0] then
+      port_write(0);
+      plan.drain_remove := true;
+    elsif !row_live[1] then
+      port_write(1);
+      plan.drain_remove := true;
+    end;
+
+  case LEARN, ADD_STATIC:
+    stash_found := false;
+    for i: stash_index_t do
+      if stash_hit[i] then
+        stash_found := true;
+      end;
+    end;
+
+    -- refresh where the key is live, then a home that is not, then a victim
+    if row_match[0] & row_live[0] then
+      plan.insert := true;
+      if !row_static[0] then
+        port_write(0);
+      end;
+    elsif row_match[1] & row_live[1] then
+      plan.insert := true;
+      if !row_static[1] then
+        port_write(1);
+      end;
+    elsif stash_found then
+      plan.insert := true;
+      plan.stash_refresh := true;
+    elsif !row_live[0] then
+      plan.insert := true;
+      port_write(0);
+    elsif !row_live[1] then
+      plan.insert := true;
+      port_write(1);
+    elsif !row_static[0] | !row_static[1] then
+      if row_static[0] then
+        v := 1;
+      else
+        v := 0;
+      end;
+      plan.insert := true;
+      port_write(v);
+      port_read(1 - v);
+      plan.hand := HAND_VICTIM;
+      plan.next_read := true;
+      target_way := 1 - v;
+      moves := 1;
+    else
+      cover "both homes static" true;
+      plan.to_stash := true;
+    end;
+  end;
+end;
+
+procedure plan_move();
+var
+  t: way_t;
+  hand_left: boolean;
+begin
+  port_data := DATA_HAND;
+  t := target_way;
+  hand_left := false;
+  if !is_live(hand) then
+    cover "expired entry in hand moved" true;
+  end;
+
+  if !row_live[t] then
+    port_write(t);
+    plan.hand := HAND_CLEAR;
+  elsif !row_static[t] then
+    port_write(t);
+    plan.hand := HAND_VICTIM;
+    plan.entry_from_hand := true;
+    target_way := 1 - t;
+    moves := moves + 1;
+    hand_left := true;
+  elsif entry.kind != STATIC then
+    cover "entry in hand sent back" true;
+    port_write(1 - t);
+    plan.hand := HAND_ENTRY;
+    plan.entry_from_hand := true;
+    moves := moves + 1;
+    hand_left := true;
+  else
+    cover "other home static" true;
+    plan.to_stash := true;
+    stash_from_hand := true;
+  end;
+
+  -- the move that reaches the bound stashes the entry left in hand
+  if hand_left then
+    if moves = MAX_KICKS then
+      cover "kick-out bound reached" true;
+      plan.to_stash := true;
+      stash_from_hand := true;
+    else
+      port_read(target_way);
+      plan.next_read := true;
+    end;
+  end;
+end;
+
+procedure plan_step();
+begin
+  plan.hand := HAND_KEEP;
+  plan.entry_from_hand := false;
+  plan.stash_refresh := false;
+  plan.stash_delete := false;
+  plan.drain_remove := false;
+  plan.to_stash := false;
+  plan.next_read := false;
+  plan.insert := false;
+  plan.delete := false;
+  port_data := DATA_ENTRY;
+  if first then
+    plan_first();
+  else
+    plan_move();
+  end;
+  first := false;
+end;
+
+-- A dropped entry leaves the reference at once, though the controller waits for the report.
+procedure enter_stash();
+begin
+  state := STASH;
+  if stash_full() then
+    if stash_from_hand then
+      if is_live(hand) then
+        assert hand.kind != STATIC "static entry dropped";
+        cover "displaced entry dropped" true;
+        expect[hand.key] := ABSENT;
+      end;
+    else
+      commit_failure(entry.key);
+      cover "insert failed" true;
+    end;
+  end;
+end;
+
+procedure apply_step();
+var
+  old_hand: entry_t;
+  wrote: boolean;
+begin
+  old_hand := hand;
+  wrote := port[0].write | port[1].write;
+
+  -- entries taken into the hand
+  switch plan.hand
+  case HAND_CLEAR:
+    make_empty(hand);
+  case HAND_VICTIM:
+    hand := victim;
+  case HAND_ENTRY:
+    hand := entry;
+  else
+  end;
+  if plan.entry_from_hand then
+    entry := old_hand;
+    entry_placed := true;
+  elsif wrote & port_data = DATA_ENTRY then
+    entry_placed := true;
+  end;
+
+  -- stash
   for i: stash_index_t do
-    if holds(stash[i], job_key) then
+    if plan.stash_refresh & stash_hit[i] then
+      assert stash[i].valid "refreshed stash entry gone";
+      if job_kind = ADD_STATIC then
+        stash[i].kind := STATIC;
+      elsif stash[i].kind != STATIC then
+        stash[i].kind := LEARNED;
+      end;
+    end;
+    if plan.stash_delete & stash_match[i] then
+      make_empty(stash[i]);
+    end;
+    if plan.drain_remove & drain_index = i then
+      cover "stash entry moved home" true;
       make_empty(stash[i]);
     end;
   end;
-  commit_delete(job_key);
-  finish_job();
-end;
 
-procedure decide_drain();
-var
-  moved: boolean;
-begin
-  moved := false;
-  if holds(stash[job_index], job_key) & is_live(stash[job_index]) then
-    for w: way_t do
-      if !moved & !is_live(row_data(w)) then
-        write_row(w, home(w), stash[job_index], false);
-        make_empty(stash[job_index]);
-        moved := true;
-        cover "stash entry moved home" true;
-      end;
-    end;
+  -- reference
+  if plan.insert then
+    commit_insert(entry.key, job_kind = ADD_STATIC);
   end;
-  finish_job();
-end;
+  if plan.delete then
+    commit_delete(entry.key);
+  end;
 
-procedure decide_move();
-var
-  target_way: way_t;
-  target: entry_t;
-  hand: entry_t;
-begin
-  target_way := 1 - from_way;
-  target := row_data(target_way);
-  hand := inflight;
-  make_empty(inflight);
-  undefine from_way;
+  undefine row_live;
+  undefine row_static;
+  undefine row_match;
+  undefine victim;
+  undefine stash_hit;
+  undefine stash_match;
 
-  if !is_live(hand) then
-    cover "entry in hand expired" true;
-    undefine moves;
-    finish_job();
-  elsif !is_live(target) then
-    write_row(target_way, home(target_way), hand, false);
-    undefine moves;
-    finish_job();
-  elsif target.kind != STATIC then
-    write_row(target_way, home(target_way), hand, false);
-    displace(target, target_way, moves + 1);
-    if control = IDLE then
-      undefine moves;
-    end;
+  if plan.next_read then
+    state := WAIT_ROW;
+  elsif plan.to_stash then
+    enter_stash();
   else
-    stash_or_drop(hand, true);
-    cover "other home static" true;
-    undefine moves;
+    finish_job();
+  end;
+  undefine plan;
+end;
+
+procedure stash_step(report_ready: boolean);
+var
+  placed: boolean;
+begin
+  if !stash_full() then
+    placed := false;
+    for i: stash_index_t do
+      if !placed & !stash[i].valid then
+        if stash_from_hand then
+          stash[i] := hand;
+        else
+          stash[i] := entry;
+        end;
+        placed := true;
+      end;
+    end;
+    if stash_from_hand then
+      make_empty(hand);
+    else
+      commit_insert(entry.key, job_kind = ADD_STATIC);
+    end;
+    finish_job();
+  elsif report_ready then
+    if stash_from_hand then
+      make_empty(hand);
+    end;
     finish_job();
   end;
 end;
 
-procedure execute_clear(w: way_t);
-var
-  empty: entry_t;
+function same_entry(a: entry_t; b: entry_t): boolean;
 begin
-  make_empty(empty);
-  assert !pending[w].stale "aging clear erases a row written after its scan read";
-  assert !is_live(macro[w][pending[w].row]) "aging clear erases a live entry";
-  write_row(w, pending[w].row, empty, true);
-  cover "aging clear executed" true;
-  drop_clear(pending[w]);
+  if !a.valid | !b.valid then
+    return a.valid = b.valid;
+  end;
+  return a.key = b.key & a.kind = b.kind;
 end;
 
-procedure start_job(operation: operation_t; k: key_t);
+-- The entry taken into the hand must be the one that the step's write replaces.
+procedure check_overwrite();
+var
+  taken: entry_t;
 begin
-  job_operation := operation;
-  job_key := k;
-  job_age := 0;
-  committed := false;
-  read_homes();
-  control := DECIDE;
+  if state != APPLY | slot != 1 then
+    return;
+  end;
+  switch plan.hand
+  case HAND_VICTIM:
+    taken := victim;
+  case HAND_ENTRY:
+    taken := entry;
+  else
+    return;
+  end;
+  for w: way_t do
+    if port[w].write then
+      assert same_entry(macro[w][port[w].row], taken) "entry taken into the hand is not the one overwritten";
+    end;
+  end;
 end;
 
-procedure controller_step();
-var
-  found: boolean;
+procedure controller_step(report_ready: boolean);
 begin
-  switch control
+  switch state
   case IDLE:
-    if pending[0].valid | pending[1].valid then
+    idle_step();
+  case START:
+    if slot = 0 then
       for w: way_t do
-        if pending[w].valid then
-          execute_clear(w);
-        end;
+        port_read(w);
       end;
-    elsif request.valid then
-      start_job(request.operation, request.key);
-      request.valid := false;
-      undefine request.operation;
-      undefine request.key;
-      undefine request_age;
-    else
-      found := false;
-      for i: stash_index_t do
-        if !found & is_live(stash[i]) then
-          start_job(DRAIN, stash[i].key);
-          job_index := i;
-          found := true;
-        end;
+      state := WAIT_ROW;
+    end;
+  case WAIT_ROW:
+    if slot = 3 then
+      register_rows();
+      state := EVAL;
+    end;
+  case EVAL:
+    if slot = 0 then
+      plan_step();
+      state := APPLY;
+    end;
+  case APPLY:
+    if slot = 1 then
+      apply_step();
+    end;
+  case STASH:
+    stash_step(report_ready);
+  end;
+end;
+
+-- CLEAR HANDSHAKE
+
+-- A write to a row at this edge withdraws every clear derived from an older read of it.
+function withdrawn(w: way_t; r: row_t): boolean;
+begin
+  return write_strobe[w] & write_address[w] = r;
+end;
+
+procedure pending_step(accept: way_flags_t);
+begin
+  for w: way_t do
+    if accept[w] then
+      cover "clear accepted" true;
+      if withdrawn(w, offer[w].row) then
+        cover "scan result discarded" true;
+      else
+        pending[w] := offer[w];
+      end;
+    elsif pending[w].valid then
+      if slot = 3 & port[w].write then
+        drop_clear(pending[w]);
+      elsif withdrawn(w, pending[w].row) then
+        drop_clear(pending[w]);
       end;
     end;
+  end;
+end;
 
-  case DECIDE:
+-- AGING SCAN
+
+procedure aging_read();
+begin
+  for w: way_t do
+    read_row(w, scan_row, AGING);
+  end;
+end;
+
+procedure aging_step(ready: way_flags_t);
+var
+  kept: way_flags_t;
+  evaluating: boolean;
+  take: boolean;
+  seen: entry_t;
+begin
+  for w: way_t do
+    kept[w] := false;
+    if offer[w].valid & !ready[w] then
+      kept[w] := !withdrawn(w, offer[w].row);
+    end;
+  end;
+  evaluating := scan_evaluate & slot = 0;
+  take := evaluating & !kept[0] & !kept[1];
+
+  -- offers
+  for w: way_t do
+    if take then
+      drop_clear(offer[w]);
+      assert row_register[w].valid & row_register[w].owner = AGING "row register lost the scan read";
+      assert row_register[w].row = scan_row "row register holds another row";
+      seen := row_register[w].data;
+      if seen.valid & !scan_discard[w] & !withdrawn(w, scan_row) then
+        if seen.kind = EXPIRED then
+          offer[w].valid := true;
+          offer[w].row := scan_row;
+          offer[w].stale := scan_stale[w];
+          offer[w].delay := scan_delay;
+        end;
+      end;
+    elsif !kept[w] then
+      drop_clear(offer[w]);
+    end;
+  end;
+
+  -- read and evaluation steps
+  if evaluating then
+    scan_advance := take;
+    scan_evaluate := false;
+    undefine scan_discard;
+    undefine scan_stale;
+    undefine scan_delay;
+  elsif scan_evaluate then
     for w: way_t do
-      assert row_register[w].row = home(w) "row register holds another row";
+      if withdrawn(w, scan_row) then
+        scan_discard[w] := true;
+      end;
     end;
-    switch job_operation
-    case LEARN, ADD_STATIC:
-      decide_insert();
-    case DELETE:
-      decide_delete();
-    case DRAIN:
-      decide_drain();
+  end;
+  if slot = 2 & scan_read then
+    scan_read := false;
+    scan_evaluate := true;
+    for w: way_t do
+      scan_discard[w] := false;
+      scan_stale[w] := false;
     end;
-
-  case CHAIN_READ:
-    read_row(1 - from_way, home(1 - from_way), CONTROLLER);
-    control := CHAIN_DECIDE;
-
-  case CHAIN_DECIDE:
-    assert row_register[1 - from_way].row = home(1 - from_way) "row register holds another row";
-    decide_move();
+    scan_delay := 0;
+  elsif slot = 1 & !scan_read & !scan_evaluate then
+    scan_read := true;
+    if scan_advance then
+      scan_row := (scan_row + 1) % ROWS;
+    end;
   end;
 end;
 
@@ -586,7 +986,7 @@ begin
         side := true;
       end;
     end;
-    if holds(inflight, k) & is_live(inflight) then
+    if hand_shown() & holds(hand, k) & is_live(hand) then
       side := true;
     end;
     lookup_side_hit[k] := side;
@@ -618,75 +1018,6 @@ begin
   undefine lookup_expected;
 end;
 
--- AGING SCAN
-
-procedure aging_read();
-begin
-  if !scan_busy & !offer[0].valid & !offer[1].valid then
-    for w: way_t do
-      read_row(w, scan_address, AGING);
-      scan_killed[w] := false;
-      scan_stale[w] := false;
-    end;
-    scan_busy := true;
-    scan_row := scan_address;
-    scan_address := (scan_address + 1) % ROWS;
-  end;
-end;
-
-procedure aging_compare();
-var
-  seen: entry_t;
-begin
-  if scan_busy then
-    for w: way_t do
-      assert row_register[w].valid & row_register[w].owner = AGING "row register lost the scan read";
-      assert row_register[w].row = scan_row "row register holds another row";
-      assert !offer[w].valid "scan result overwrites a waiting one";
-      seen := row_register[w].data;
-      if !scan_killed[w] & seen.valid then
-        if seen.kind = EXPIRED then
-          offer[w].valid := true;
-          offer[w].row := scan_row;
-          offer[w].stale := scan_stale[w];
-          offer[w].age := 0;
-        end;
-      end;
-      undefine scan_killed[w];
-      undefine scan_stale[w];
-    end;
-    scan_busy := false;
-    undefine scan_row;
-  end;
-end;
-
--- A write to a row discards every scan result and pending clear of that row.
-procedure discard_on_write();
-begin
-  for w: way_t do
-    if write_strobe[w] then
-      if scan_busy then
-        if scan_row = write_address[w] then
-          scan_killed[w] := true;
-          cover "scan read discarded" true;
-        end;
-      end;
-      if offer[w].valid then
-        if offer[w].row = write_address[w] then
-          drop_clear(offer[w]);
-          cover "scan result discarded" true;
-        end;
-      end;
-      if pending[w].valid then
-        if pending[w].row = write_address[w] then
-          drop_clear(pending[w]);
-          cover "pending clear cancelled" true;
-        end;
-      end;
-    end;
-  end;
-end;
-
 -- STATE
 
 startstate "after table clear"
@@ -702,34 +1033,47 @@ begin
     row_register[w].valid := false;
     drop_clear(pending[w]);
     drop_clear(offer[w]);
-    undefine scan_killed[w];
-    undefine scan_stale[w];
     port_used[w] := false;
     write_strobe[w] := false;
     undefine write_address[w];
     undefine read_now[w];
     read_now[w].valid := false;
   end;
-  control := IDLE;
-  undefine job_operation;
-  undefine job_key;
-  undefine job_index;
+  clear_ports();
+  state := IDLE;
+  undefine job_kind;
+  undefine first;
+  undefine entry;
+  undefine entry_placed;
+  make_empty(hand);
+  undefine target_way;
+  undefine moves;
+  undefine drain_index;
+  stash_from_hand := false;
   undefine job_age;
   undefine request;
   request.valid := false;
   undefine request_age;
+  undefine row_live;
+  undefine row_static;
+  undefine row_match;
+  undefine victim;
+  undefine stash_hit;
+  undefine stash_match;
+  undefine plan;
   for i: stash_index_t do
     make_empty(stash[i]);
   end;
-  make_empty(inflight);
-  undefine from_way;
-  undefine moves;
   lookup_busy := false;
   undefine lookup_side_hit;
   undefine lookup_expected;
-  scan_address := 0;
-  scan_busy := false;
-  undefine scan_row;
+  scan_row := ROWS - 1;
+  scan_read := false;
+  scan_evaluate := false;
+  scan_advance := true;
+  undefine scan_discard;
+  undefine scan_stale;
+  undefine scan_delay;
   for k: key_t do
     expect[k] := ABSENT;
   end;
@@ -770,89 +1114,114 @@ ruleset k: key_t do
     for i: stash_index_t do
       expire_copy(stash[i], k);
     end;
-    expire_copy(inflight, k);
+    expire_copy(hand, k);
+    if state = EVAL | state = APPLY then
+      expire_copy(victim, k);
+    end;
+    if state != IDLE then
+      if entry_placed then
+        expire_copy(entry, k);
+      end;
+    end;
+  end;
+end;
+
+-- The PH_AGED counter and the registered expiry view that time a drop are left
+-- out, so an expired entry may go at any edge that allows drops.
+ruleset i: stash_index_t do
+  rule "stash drops an expired entry"
+    stash[i].valid & !is_live(stash[i]) & drop_allowed(i)
+  ==>
+  begin
+    make_empty(stash[i]);
   end;
 end;
 
 -- CLOCK EDGE
 
-rule "clock edge"
-  true
-==>
-var
-  ready: array[way_t] of boolean;
-  offered: array[way_t] of boolean;
-  accept: array[way_t] of boolean;
-  taken: array[way_t] of clear_t;
-begin
-  for w: way_t do
-    ready[w] := !pending[w].valid;
-    offered[w] := offer[w].valid;
-  end;
-
-  -- stash aging
-  for i: stash_index_t do
-    if stash[i].valid then
-      if stash[i].kind = EXPIRED then
-        make_empty(stash[i]);
+ruleset report_ready: boolean do
+  rule "clock edge"
+    !report_ready | failing()
+  ==>
+  var
+    ready: way_flags_t;
+    accept: way_flags_t;
+  begin
+    -- clear delays
+    if scan_evaluate then
+      delay_step(scan_delay);
+    end;
+    for w: way_t do
+      if offer[w].valid then
+        delay_step(offer[w].delay);
+      end;
+      if pending[w].valid then
+        delay_step(pending[w].delay);
       end;
     end;
-  end;
 
-  -- slot owner
-  switch slot
-  case 0:
-    lookup_read();
-    aging_compare();
-  case 1, 3:
-    controller_step();
-  case 2:
-    lookup_compare();
-    aging_read();
-  end;
-
-  -- clear handshake, never in a cycle that writes the way
-  for w: way_t do
-    accept[w] := offered[w] & ready[w] & !write_strobe[w];
-    taken[w] := offer[w];
-  end;
-  discard_on_write();
-  for w: way_t do
-    if accept[w] then
-      cover "clear accepted" true;
-      pending[w] := taken[w];
-      drop_clear(offer[w]);
+    -- slot owner
+    switch slot
+    case 0:
+      lookup_read();
+    case 1, 3:
+      check_overwrite();
+      port_access();
+    case 2:
+      if scan_read then
+        aging_read();
+      end;
     end;
-  end;
 
-  -- row registers
-  for w: way_t do
-    row_register[w] := macro_out[w];
-    macro_out[w] := read_now[w];
-    undefine read_now[w];
-    read_now[w].valid := false;
-    port_used[w] := false;
-    write_strobe[w] := false;
-    undefine write_address[w];
-  end;
-
-  -- progress
-  if control != IDLE then
-    tick(job_age, JOB_LIMIT);
-  end;
-  if request.valid then
-    tick(request_age, REQUEST_LIMIT);
-  end;
-  for w: way_t do
-    if offer[w].valid then
-      tick(offer[w].age, CLEAR_LIMIT);
+    -- clear handshake
+    for w: way_t do
+      ready[w] := !pending[w].valid;
+      accept[w] := offer[w].valid & ready[w];
     end;
-    if pending[w].valid then
-      tick(pending[w].age, CLEAR_LIMIT);
-    end;
-  end;
+    pending_step(accept);
+    aging_step(ready);
 
-  slot := (slot + 1) % 4;
+    -- controller
+    controller_step(report_ready);
+    if slot = 1 | slot = 3 then
+      clear_ports();
+    elsif slot = 2 then
+      for w: way_t do
+        port[w].read := false;
+        port[w].write := pending[w].valid;
+        if pending[w].valid then
+          port[w].row := pending[w].row;
+        end;
+      end;
+      port_data := DATA_ZERO;
+    end;
+
+    -- lookup compare
+    if slot = 2 then
+      lookup_compare();
+    end;
+
+    -- row registers
+    for w: way_t do
+      row_register[w] := macro_out[w];
+      macro_out[w] := read_now[w];
+      undefine read_now[w];
+      read_now[w].valid := false;
+      port_used[w] := false;
+      write_strobe[w] := false;
+      undefine write_address[w];
+    end;
+
+    -- progress
+    if state != IDLE & !failing() then
+      tick(job_age, JOB_LIMIT);
+    end;
+    if request.valid & !failing() then
+      tick(request_age, REQUEST_LIMIT);
+    end;
+
+    slot := (slot + 1) % 4;
+  end;
 end;
 
 -- PROPERTIES
@@ -870,7 +1239,7 @@ invariant "rows outside the homes stay empty"
   end;
 
 invariant "entry in flight only during a kick-out"
-  inflight.valid -> (control = CHAIN_READ | control = CHAIN_DECIDE);
+  hand_in_step();
 
 invariant "static entries stay live"
   forall k: key_t do
@@ -878,7 +1247,7 @@ invariant "static entries stay live"
   end;
 
 liveness "controller returns to idle"
-  control = IDLE;
+  state = IDLE;
 
 liveness "pending clears execute"
   !pending[0].valid & !pending[1].valid;

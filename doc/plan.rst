@@ -1367,8 +1367,40 @@ The other checks are these:
   leaves out the slot frame, the row registers, the table clear and the
   expiry wrap. The pipeline model follows the slot frame cycle by cycle with
   every key on the same two homes, and it leaves out the table clear, the
-  offer table, the hash functions and the expiry wrap. Both check DR-5 and
-  R2-1.
+  clock gate, the PH_AGED counter, the expiry values, the offer table and the
+  hash functions. Both check DR-5 and R2-1.
+
+The pipeline model follows the controller's own slot use. Every job access is
+presented in slot 1: the read of both homes, then each step's write together
+with the read of the next home. The rows read are registered at the end of
+slot 3 and the step is planned at the end of slot 0, so each step of a
+kick-out chain takes one frame. Slot 3 carries only pending aging clears, so
+clears run while a job is in progress. Each clear runs in the slot 3 five
+cycles after its scan read, and a write to its row at the edge where it is
+accepted withdraws it. When the other home of the entry in hand is static,
+the entry goes back into the home it came from, unless the entry written there
+is static too, in which case it goes to the stash. Every write in a chain
+counts as a move, including the key's own first write, and at the bound the
+entry in hand is stashed. A dropped entry is hidden from lookups at once
+while the controller waits for its PH_FAIL report. A delete clears every valid
+copy of its key, live or expired.
+
+The models are 2 ways of 2 rows (1 row in the message model), 4 keys, a stash
+of 1 and a chain bound of 2. The pipeline model explores 9,384,830 states in
+about 130 s and the message model 534,024 states in about 12 s. With the
+discard rule taken out, the pipeline model fails with an aging clear that
+erases a row written after its scan read (24 edges), which the ``aging`` bench
+run covers at full size. The models also showed three behaviours that we
+keep and list as weaknesses:
+
+* Under this slot use a clear offer is always taken by the end of slot 2, so
+  the scanner's re-read and the cancel of a pending clear by a later write
+  never act. Only the withdrawal at acceptance does. The logic stays as a
+  guard.
+* A PH_FAIL can be raised for an entry in hand that has already expired,
+  because the hand's liveness is not checked.
+* A live displaced entry can be dropped while the stash holds an expired entry
+  that has not been dropped yet, because a full stash counts valid entries.
 * The sign-off command runs the testbench on the RTL and the netlists with
   coverage and mutants, and it checks equivalence, the clock crossing, timing
   in both modes, the layout and the power grid.

@@ -479,7 +479,6 @@ module lochan_fw #(
     .gclk_offer        (gclk_offer),
     .rst_n             (rst_n),
     .clock_enable      (en_offer_q),
-    .slot              (slot_q),
     .now               (now),
     .offer_req_valid   (offer_req_valid),
     .offer_req_op      (offer_req_op),

@@ -4,7 +4,6 @@ module lochan_offer_ctrl (
   input  logic         gclk_offer,
   input  logic         rst_n,
   input  logic         clock_enable,
-  input  logic [1:0]   slot,
   input  logic [15:0]  now,
   input  logic         offer_req_valid,
   input  logic [1:0]   offer_req_op,
@@ -30,6 +29,19 @@ module lochan_offer_ctrl (
 );
 
   import lochan_pkg::*;
+
+  // LOCAL SLOT COUNTER
+  // A copy of the top's slot counter, reset and clocked alike, so that the offer ways' port
+  // multiplexers do not hang on a net from the pinhole channel around the offer macros.
+  logic [1:0] slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= 2'd0;
+    end else begin
+      slot <= slot + 2'd1;
+    end
+  end
 
   localparam logic [1:0] OFFER_ADD    = 2'd0;
   localparam logic [1:0] OFFER_DELETE = 2'd1;

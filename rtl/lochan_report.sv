@@ -79,16 +79,44 @@ module lochan_report (
     end
   end
 
+  // OFFER FAILURE INPUT REGISTER
+  // The offer controller sits across the die as well, and its request is held here alike.
+  logic         offer_held_q;
+  logic [44:0]  offer_okey_q;
+  logic [31:0]  offer_addr_q;
+  logic [15:0]  offer_port_q;
+  logic         offer_capture;
+
+  assign offer_fail_ready = !offer_held_q && clock_enable;
+  assign offer_capture    = offer_fail_valid && offer_fail_ready;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_held_q <= 1'b0;
+    end else if (offer_capture) begin
+      offer_held_q <= 1'b1;
+    end else if (grant_offer && clock_enable) begin
+      offer_held_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (offer_capture) begin
+      offer_okey_q <= offer_fail_okey;
+      offer_addr_q <= offer_fail_addr;
+      offer_port_q <= offer_fail_port;
+    end
+  end
+
   assign grant_config  = cfg_msg_valid;
   assign grant_time    = !cfg_msg_valid && time_event_valid;
   assign grant_pinhole = !cfg_msg_valid && !time_event_valid && pinhole_held_q;
-  assign grant_offer   = !cfg_msg_valid && !time_event_valid && !pinhole_held_q && offer_fail_valid;
-  assign message_in    = cfg_msg_valid || time_event_valid || pinhole_held_q || offer_fail_valid;
+  assign grant_offer   = !cfg_msg_valid && !time_event_valid && !pinhole_held_q && offer_held_q;
+  assign message_in    = cfg_msg_valid || time_event_valid || pinhole_held_q || offer_held_q;
   assign take          = message_in && clock_enable;
 
   assign cfg_msg_ready    = 1'b1;
   assign time_event_ready = grant_time && clock_enable;
-  assign offer_fail_ready = grant_offer && clock_enable;
 
   // QUEUE ENTRY
   // Bit 127 marks a pinhole failure and bit 126 an offer failure. Any other message is one
@@ -103,7 +131,7 @@ module lochan_report (
     else if (grant_pinhole)
       incoming = {2'b10, pinhole_static_q, pinhole_expiry_q, pinhole_key_q};
     else
-      incoming = {2'b01, 33'd0, offer_fail_okey, offer_fail_addr, offer_fail_port};
+      incoming = {2'b01, 33'd0, offer_okey_q, offer_addr_q, offer_port_q};
   end
 
   // MESSAGE QUEUE
@@ -336,6 +364,6 @@ module lochan_report (
   end
 
   // STATS CLOCK ENABLE
-  assign enable_next = message_in || ph_fail_valid || head_valid_q || (|skid_valid_q);
+  assign enable_next = message_in || ph_fail_valid || offer_fail_valid || head_valid_q || (|skid_valid_q);
 
 endmodule

@@ -145,8 +145,8 @@ constraints: place
 	MODE=func SDC=$(FUNC_SDC) $(OPENROAD) -log $(LOGS)/constraints_func.log flow/constraints.tcl
 	MODE=shift SDC=$(SHIFT_SDC) $(OPENROAD) -log $(LOGS)/constraints_shift.log flow/constraints.tcl
 
-check: place
-	CHECK_ODB=$(BUILD)/5_place.odb $(OPENROAD) -log $(LOGS)/check.log flow/check.tcl
+check: stitch
+	CHECK_ODB=$(BUILD)/5_1_stitch.odb $(OPENROAD) -log $(LOGS)/check.log flow/check.tcl
 
 # The check must fail on a copy of the placed design with one macro turned to a wrong orientation.
 check-damaged: place
@@ -165,12 +165,12 @@ clean:
 
 # CONTINUOUS INTEGRATION
 # The test command. The sign-off command judges the lock, the design, the bench and its mutants,
-# the flow runs through placement with its own checks, and the sign-off command then holds the
-# placed database's constraints to the specification.
+# the flow runs through placement and scan stitching with its own checks, and the sign-off command
+# then holds the placed database's constraints to the specification.
 ci: flow-ci
 	python3 tests/test_model.py
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci_function
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_place.odb --out build/signoff/ci_early
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_1_stitch.odb --out build/signoff/ci_early
 
 # OWN SIMULATIONS AND MODELS
 # The Murphi models need the Debian package rumur and run outside CI.

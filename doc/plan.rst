@@ -6,7 +6,9 @@ Lochan-FW is the SOME/IP service-discovery pinhole firewall of the zonal
 gateway. It taps every frame that the switch core admits on a 128-bit stream,
 returns one verdict per frame in frame order, and learns from the SD messages
 that pass which flows to open. We sign it off flat in IHP SG13G2 as one level,
-``lochan_fw``, at 125 MHz, with about 31,000 cells and ten SRAM macros. The
+``lochan_fw``, at 125 MHz, with about 31,000 cells planned (37,300 logic cells
+at the first synthesis with the smallest stash, see ``runs/``) and ten SRAM
+macros. The
 behaviour at the ports and registers is specified in the Lochan-FW interface
 specification. This plan holds the structure, the clocking, the floorplan, the
 power grid and the test plan, and it is kept up to date as the block changes.
@@ -526,95 +528,124 @@ no exception.
 Trunk plan
 ==========
 
-The trunk plan gives a target latency at the slow corner for each regional
-gate and SRAM clock pin, written before clock tree synthesis. We derive
-it from the trunk length to each sink with about 0.16 ns per repeater stage
-every 500 um (a ``sg13g2_buf_16`` driving 500 um of clock wire and the next
-stage) and 0.20 ns from the port through the first stage. Positions are core
-coordinates in um, with the clock pin at (-30, 10).
+The trunk plan is the file ``flow/trunk_plan.tcl``, which the clock tree stage
+reads. It was written before clock tree synthesis and gives a target latency
+at the slow corner, with the 5% derate, for each regional gate and each SRAM
+clock pin. We derive the targets from the trunk length to each sink:
+
+* the port and its wire to the first trunk buffer take 0.04 ns,
+* each ``sg13g2_buf_16`` trunk stage takes 0.15 ns over spans of 350 to 800 um,
+* Metal4 and Metal5 trunk wire adds 0.03 ns per mm,
+* a gate or pin below its target gets ``sg13g2_buf_2`` pads of 0.10 ns each in
+  front of it, so each target is at least its unpadded trunk latency.
+
+The registers of every region are planned to arrive together at 2.35 ns.
+Under each gate come the gate cell and its driver (about 0.35 ns) and a tree
+with clusters of eight. A first tree gave the delay from each gate's clock pin
+to the mean of its flops, and each gate target is the register target less
+that tree delay. The SRAM clock pins are planned 0.40 ns before the registers
+that capture their read data, at 1.95 ns, so that the read path gains that
+time and the macros' input hold shrinks. A leaf ``sg13g2_buf_4`` stands just
+outside the halo in line with each ``A_CLK`` pin, 386.4 um from the macro's
+west edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 14 10 16 16
+   :widths: 26 16 12 18 14 14
 
    * - Sink
-     - Position
      - Trunk length (um)
-     - Stages
-     - Estimate (ns)
+     - Trunk buffers
+     - Unpadded (ns)
+     - Tree below (ns)
      - Target (ns)
-   * - Gate lookup
-     - 720, 350
-     - 1,090
+   * - Gate lookup (1,139 flops)
+     - 1,500
      - 3
-     - 0.68
-     - 1.30
-   * - Gate parse
-     - 365, 800
-     - 1,895
+     - 0.54
+     - 1.08
+     - 1.27
+   * - Gate parse (634 flops)
+     - 1,840
      - 4
-     - 0.84
-     - 1.30
-   * - Gate insert
-     - 1,545, 351
-     - 1,916
+     - 0.70
+     - 0.97
+     - 1.38
+   * - Gate insert (1,970 flops)
+     - 1,700
      - 4
-     - 0.84
-     - 1.30
-   * - Gate offer
-     - 1,545, 922
-     - 2,487
+     - 0.69
+     - 1.07
+     - 1.28
+   * - Gate sd (1,520 flops)
+     - 2,900
+     - 7
+     - 1.18
+     - 1.13
+     - 1.22
+   * - Gate offer (530 flops)
+     - 2,360
      - 5
-     - 1.00
-     - 1.30
-   * - Gate stats
-     - 365, 1,380
-     - 2,475
+     - 0.86
+     - 0.94
+     - 1.41
+   * - Gate stats (3,482 flops)
+     - 2,330
      - 5
+     - 0.86
+     - 1.21
+     - 1.14
+   * - Pinhole ways, low halves (2 pins)
+     - 1,670
+     - 4 and the leaf
+     - 0.85
+     -
+     - 1.95
+   * - Pinhole ways, high halves (2 pins)
+     - 2,470
+     - 5 and the leaf
      - 1.00
-     - 1.30
-   * - Gate sd
-     - 1,545, 1,266
-     - 2,831
-     - 6
-     - 1.16
-     - 1.30
-   * - Pinhole macro ``A_CLK`` (8 pins)
-     - pinhole channel edges
      -
+     - 1.95
+   * - Offer ways, low halves (2 pins)
+     - 2,110
+     - 5 and the leaf
+     - 1.02
      -
+     - 1.95
+   * - Offer ways, high halves (2 pins)
+     - 2,910
+     - 6 and the leaf
+     - 1.17
      -
-     - 2.10
-   * - Offer and SD macro ``A_CLK`` (6 pins)
-     - offer and SD channel edges
+     - 1.95
+   * - SD buffer, low half
+     - 2,570
+     - 6 and the leaf
+     - 1.17
      -
+     - 1.95
+   * - SD buffer, high half
+     - 3,370
+     - 8 and the leaf
+     - 1.42
      -
-     -
-     - 2.30
+     - 1.95
    * - Registers
-     - everywhere
      -
      -
      -
-     - 2.60
-
-All gates get the same target, 0.14 ns above the farthest gate's estimate,
-and the trunk script pads the nearer branches with delay stages. The local
-tree under each gate (the gate, a ``sg13g2_buf_16`` and two or three buffer
-levels) then takes the registers to about 2.6 ns. The SRAM clock pins come
-0.5 ns (pinhole) and 0.3 ns (offer and SD) before the registers that capture
-their data, so that the read path gains that time and the SRAM input hold
-shrinks. The pinhole macros get the earlier clock because their read path is
-the tighter one.
+     -
+     - 2.35
 
 The limits are 3.0 ns of insertion delay to every sink, SRAM pins included,
 0.6 ns of skew over the ``clk_core`` registers, and routed gate latency within
-150 ps of its target. With registers at 2.6 ns and 0.6 ns of skew the latest
-register arrives at 2.9 ns, which leaves 0.1 ns of the insertion budget. Our
-clock script measures all four figures and also reports the skew with the
-SRAM pins included, which the early SRAM clocks raise to at least 0.5 ns by
-design. The hand-off trunk plan lists the planned and routed latencies side by
-side.
+150 ps of its target. With registers at 2.35 ns and 0.6 ns of skew the latest
+register arrives at 2.65 ns, which leaves 0.35 ns of the insertion budget.
+Our clock scripts (``flow/clock_insertion.tcl``, ``flow/clock_skew.tcl``,
+``flow/clock_gate_share.tcl``) measure all four figures on the routed database,
+report the skew with the SRAM pins included too, and list the planned and
+routed latency of every gate and SRAM pin side by side for the hand-off.
 
 SRAM timing
 ===========
@@ -990,6 +1021,44 @@ outline is fixed at RTL freeze from the synthesized area, with a core of
 channels and the extra width to the logic column. The report queue is the
 largest single store, ahead of the stash, and the first synthesis shows which
 area we really have.
+
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen from the commit that adds this section (its hash is in the
+README). Later RTL changes need a reason from a report, a review finding or a
+failing test, and each is recorded in ``runs/``. Coverage joins CI from the
+freeze on.
+
+We measured the utilization of the first routed database, the global-routed
+database of run 4 (``7_grt.odb``), as cells and macros over the core, with no
+fill or decap in it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Standard cells (55,794 instances after repair and the clock tree)
+     - 998,228 um2
+   * - Macros
+     - 1,159,493 um2
+   * - Core of the trial outline, 2,339.52 x 1,553.58 um
+     - 3,634,631 um2
+   * - Utilization
+     - 59.4%
+
+At 52% the core must hold (998,228 + 1,159,493) / 0.52 = 4,149,463 um2. With
+the trial floorplan's insets (30.24 um east and west, 22.68 um south and
+23.74 um north) a die of W x H with W = 1.5 H gives a core of
+(W - 60.48) x (H - 46.42), which reaches that area at H = 1,706.6 um. We round
+up to a die of 2,562 x 1,708 um (3:2, long side east-west, 4,375,896 um2),
+whose core of 2,501.52 x 1,661.58 um (4,156,494 um2) gives 51.9%. The extra
+162 um of width goes to the logic column and the extra 108 um of height to the
+channels, in proportion to their density at run 4. The trial outline of
+2,400 x 1,600 um stays in the flow until the frozen outline joins the
+specification's limits.
 
 Channel sizes
 -------------

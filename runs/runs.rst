@@ -53,3 +53,14 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - not run
      - 53.8% floorplan
      - :doc:`03_report_queue`
+   * - 4
+     - as run 3
+     - global route
+     - 37,279
+     - -1.688
+     - -108.1
+     - +0.023 (fast)
+     - 0
+     - not run
+     - 59.4% (cells and macros over the core)
+     - :doc:`04_clock_tree_global_route`

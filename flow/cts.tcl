@@ -56,12 +56,13 @@ proc clock_net {name} {
   return $net
 }
 
-# A buffer at the point, driven from the net, driving a new net of its own name.
+# A buffer at the point, driven from the net, driving a new net named after it. The net takes a
+# suffix because a Verilog netlist cannot hold a net and a cell of one name.
 proc add_buffer {name master input x y} {
   global db block
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   [$inst findITerm A] connect $input
-  set output [clock_net $name]
+  set output [clock_net ${name}_net]
   [$inst findITerm X] connect $output
   place_near $inst $x $y
   return $output
@@ -276,11 +277,11 @@ proc add_pads {name loads count} {
     dict incr pad_count $name
     set pad_name clock_pad_${name}_[dict get $pad_count $name]
     insert_buffer -buffer_cell $pad_cell -net [get_nets [[$first getNet] getName]] -load_pins $load_pins \
-      -location [list [expr {$x - 5}] $y] -buffer_name $pad_name -net_name $pad_name
+      -location [list [expr {$x - 5}] $y] -buffer_name $pad_name -net_name ${pad_name}_net
     # insert_buffer appends a number to both names, which are then set back.
     set pad [[[$first getNet] getFirstOutput] getInst]
     $pad rename $pad_name
-    [$first getNet] rename $pad_name
+    [$first getNet] rename ${pad_name}_net
     set loads [list [$pad findITerm A]]
   }
   return $loads

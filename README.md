@@ -18,11 +18,54 @@ and the run records in [runs/](runs/runs.rst).
 
 FIGURES_COMMIT
 
-STATUS_TEXT
+**Not signed off.** The RTL, the testbench, the flow through global routing and the clock trunk are in place;
+detailed routing, the GDS and a full sign-off run on a routed database are not done yet. The RTL is frozen
+(see doc/plan.rst, Outline at RTL freeze).
+
+Closed:
+
+- Specification, interface, design review table (DR-1 to DR-16 and R2-1 to R2-5), reference model, Murphi models
+  of the pinhole table.
+- Full RTL at full size (ten SRAMs, 1,024 pinhole rows, 512 offer rows, 4 KB SD buffer, STASH_DEPTH 4).
+- Testbench: eleven runs pass on the RTL; coverage and mutants pass (26 of 30 and 16 of 20 caught).
+- Flow through synthesis, scan replacement, floorplan, power grid, placement and scan stitching (eight chains,
+  one lockup latch), with the floorplan and scan check; the sign-off command's early check passes on the
+  stitched placement.
+- Scan shift simulation through all eight chains and the four-state simulation pass on the stitched and the
+  synthesized netlists, and each fails on a damaged copy.
+- Clock trunk by script from the trunk plan, regional trees, timing repair after the tree, and a global route
+  with no overflow.
+
+Open:
+
+- Setup at global route is -1.69 ns (run 4). The two worst nets were answered in the RTL and the flow has not
+  been rerun through global route since.
+- Detailed routing, antenna repair, fill, GDS, hand-off views, IR analysis, and the full sign-off run on a
+  routed database (DRC, LVS, extracted timing, power, drop, gate simulation of the final netlist).
+- The clock figures are estimates on placement parasitics; the own clock scripts have not run on a routed
+  database.
+- The design is 37,279 logic cells against the planned 31,000 at the smallest stash depth (runs 2 and 3).
+- Items listed in signoff/pending.
 
 ## Targets and results
 
-TARGETS_TABLE
+| Target | Goal | Measured | From |
+|---|---|---|---|
+| Lookups per microsecond | at least 31.25 | 31.25 | bench `workload` |
+| Verdict latency | at most 14 cycles | 12 cycles | bench `workload` |
+| Size | about 31,000 cells | 37,279 logic cells (8,005 flops), STASH_DEPTH 4 | run 3 |
+| Placed setup, slow corner, ideal clocks | WNS no worse than -0.4 ns | +0.079 ns, TNS 0 | run 3 |
+| Setup after the tree (slow) / hold (fast) | 0 ns | +0.073 / +0.069 ns, placement parasitics | run 4 |
+| Setup at global route (slow) | 0 ns | -1.688 ns, TNS -108 ns (open) | run 4 |
+| Global route overflow | 0 | 0 | run 4 |
+| clk_core insertion delay | at most 3.0 ns | 2.574 ns latest register, placement parasitics | run 4 |
+| clk_core skew over registers | at most 0.6 ns | 0.466 ns, placement parasitics | run 4 |
+| Flops behind the regional gates | at least 75%, 4 to 8 gates | 91.7%, 6 gates | run 4 |
+| Gate latency against the trunk plan | within 150 ps | within 65 ps, placement parasitics | run 4 |
+| Outline | 3:2, 52% at RTL freeze | 2,562 x 1,708 um derived; trial outline 2,400 x 1,600 um at 59.4% | run 4, doc/plan.rst |
+| Layers | Metal1 to Metal5 signals, TopMetal1 grid | checked at placement by flow/check.tcl | CI |
+| Static IR drop | at most 3% per rail | not run | |
+| Sign-off | SIGNOFF PASS | not run on a routed database | |
 
 ## Building and testing
 
@@ -30,7 +73,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's self-test, the flow through placement with its checks (constraints that match
+It runs the reference model's self-test, the flow through placement and scan stitching with its checks (constraints that match
 nothing, unconstrained endpoints, macro legality, supply connections, and the floorplan and scan check
 `flow/check.tcl`, which must also fail on a damaged copy), the sign-off command on the lock, the design, the
 bench, coverage and mutants, and the sign-off command's early check on the placed database.

@@ -165,7 +165,10 @@ comes every fourth cycle. Frames of four beats or more arriving back to back
 therefore do not see ``tap_tready`` fall for this reason, while shorter frames
 arriving faster are held back until the slot rate is met. ``tap_tready`` also
 falls when the verdict queue could not take the frames that could still start,
-so that verdict backpressure loses no verdict.
+so that verdict backpressure loses no verdict. It falls as well while a static
+add or delete waits for the pinhole controller, or while more than three
+configuration answers wait for the report queue, so that no configuration
+frame is lost.
 
 Parsing
 -------

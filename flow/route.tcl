@@ -11,8 +11,8 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-set route_args [list -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $reports/8_route_drc.rpt -droute_end_iter 64 -verbose 1]
+set_routing_layers -signal Metal1-$::env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc $reports/8_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS

@@ -64,3 +64,14 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - not run
      - 59.4% (cells and macros over the core)
      - :doc:`04_clock_tree_global_route`
+   * - 5
+     - as run 4, with the offer slot counter and the offer failure register
+     - global route
+     - 37,209
+     - -0.171
+     - -0.389
+     - +0.032 (fast)
+     - 0
+     - not run
+     - 59.7%
+     - :doc:`05_global_route_after_rtl_fixes`

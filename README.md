@@ -7,7 +7,7 @@ frame order, and opens pinholes for the flows that SOME/IP-SD subscribes set up.
 tables of 1,024 pinholes and 512 offers, and a 4 KB SD message buffer), six regional clock gates on a planned
 clock trunk, and eight scan chains.
 
-![Placed block](runs/layout.png)
+![Placed block, run 5](runs/layout.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports and behaviour) and
 [doc/plan.rst](doc/plan.rst) (architecture, floorplan, clocking). Integration notes are in
@@ -16,11 +16,13 @@ and the run records in [runs/](runs/runs.rst).
 
 ## Status
 
-FIGURES_COMMIT
+The bench, coverage and mutant figures below come from the commit that carries this README. The flow
+figures of run 5 come from the RTL of commit e876ebb, which is the frozen RTL; run 4 and earlier used older
+RTL. Each row names its run, and [runs/](runs/runs.rst) has the records.
 
 **Not signed off.** The RTL, the testbench, the flow through global routing and the clock trunk are in place;
 detailed routing, the GDS and a full sign-off run on a routed database are not done yet. The RTL is frozen
-(see doc/plan.rst, Outline at RTL freeze).
+as it stands in commit e876ebb (see doc/plan.rst, Outline at RTL freeze).
 
 Closed:
 
@@ -38,14 +40,15 @@ Closed:
 
 Open:
 
-- Setup at global route is -1.69 ns (run 4). The two worst nets were answered in the RTL and the flow has not
-  been rerun through global route since.
+- Setup at global route is -0.171 ns (run 5), a configuration decode from the parser into the TTL clamp
+  register; detailed routing was started from that database but its result is not recorded here.
 - Detailed routing, antenna repair, fill, GDS, hand-off views, IR analysis, and the full sign-off run on a
   routed database (DRC, LVS, extracted timing, power, drop, gate simulation of the final netlist).
 - The clock figures are estimates on placement parasitics; the own clock scripts have not run on a routed
   database.
 - The design is 37,279 logic cells against the planned 31,000 at the smallest stash depth (runs 2 and 3).
-- Items listed in signoff/pending.
+- Items listed in signoff/pending, among them the locked planned size of 62,000 cells, which is twice the
+  requirements' estimate of 31,000 (row `limits-cells`).
 
 ## Targets and results
 
@@ -53,18 +56,20 @@ Open:
 |---|---|---|---|
 | Lookups per microsecond | at least 31.25 | 31.25 | bench `workload` |
 | Verdict latency | at most 14 cycles | 12 cycles | bench `workload` |
-| Size | about 31,000 cells | 37,279 logic cells (8,005 flops), STASH_DEPTH 4 | run 3 |
-| Placed setup, slow corner, ideal clocks | WNS no worse than -0.4 ns | +0.079 ns, TNS 0 | run 3 |
-| Setup after the tree (slow) / hold (fast) | 0 ns | +0.073 / +0.069 ns, placement parasitics | run 4 |
-| Setup at global route (slow) | 0 ns | -1.688 ns, TNS -108 ns (open) | run 4 |
-| Global route overflow | 0 | 0 | run 4 |
-| clk_core insertion delay | at most 3.0 ns | 2.574 ns latest register, placement parasitics | run 4 |
-| clk_core skew over registers | at most 0.6 ns | 0.466 ns, placement parasitics | run 4 |
-| Flops behind the regional gates | at least 75%, 4 to 8 gates | 91.7%, 6 gates | run 4 |
-| Gate latency against the trunk plan | within 150 ps | within 65 ps, placement parasitics | run 4 |
+| Size | about 31,000 cells | 37,209 logic cells (8,101 flops), STASH_DEPTH 4 | run 5 |
+| Placed setup, slow corner, ideal clocks | WNS no worse than -0.4 ns | +0.066 ns, TNS 0 | run 5 |
+| Setup after the tree (slow) / hold (fast) | 0 ns | +0.071 / +0.080 ns, placement parasitics | run 5 |
+| Setup at global route (slow) | 0 ns | -0.171 ns, TNS -0.389 ns (open) | run 5 |
+| Hold at global route (fast) | 0 ns | +0.032 ns | run 5 |
+| Global route overflow | 0 | 0 | run 5 |
+| clk_core insertion delay | at most 3.0 ns | 2.566 ns latest register, placement parasitics | run 5 |
+| clk_core skew over registers | at most 0.6 ns | 0.383 ns, placement parasitics | run 5 |
+| Flops behind the regional gates | at least 75%, 4 to 8 gates | 91.8%, 6 gates | run 5 |
+| Gate latency against the trunk plan | within 150 ps | within 51 ps, placement parasitics | run 5 |
 | Outline | 3:2, 52% at RTL freeze | 2,562 x 1,708 um derived; trial outline 2,400 x 1,600 um at 59.4% | run 4, doc/plan.rst |
-| Layers | Metal1 to Metal5 signals, TopMetal1 grid | checked at placement by flow/check.tcl | CI |
+| Layers | Metal1 to Metal5 signals, TopMetal1 grid | held by flow/check.tcl at placement | CI |
 | Static IR drop | at most 3% per rail | not run | |
+| DRC, LVS | no marker | not run (no GDS yet) | |
 | Sign-off | SIGNOFF PASS | not run on a routed database | |
 
 ## Building and testing

@@ -905,6 +905,14 @@ where the global placer does not place a unit near its pins by itself.
 Area and utilization
 --------------------
 
+The estimate below was made before synthesis. The first synthesis gave 45,629
+logic cells at stash depth 8, far above the plan, with the report queue of 16
+messages as the largest unit. We set the stash depth to 4 (42,947 cells) and
+cut the report queue to four messages, which gave 36,980 cells and 53.8%
+utilization at the floorplan. The frozen RTL has 37,209 logic cells and 8,101
+flops (run 5), 20% above the planned 31,000. The runs in ``runs/`` give the
+figures unit by unit.
+
 .. list-table:: Macro area
    :header-rows: 1
    :widths: 50 50

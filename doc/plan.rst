@@ -1483,3 +1483,19 @@ keep and list as weaknesses:
   in both modes, the layout and the power grid.
 
 The figures of each run are recorded in ``runs/`` when the run has been made.
+
+Known weaknesses of the tests, found by the mutation check, the models or by
+reading, are kept here until a test answers them:
+
+* Four mutants of the last draw survive. Two have no effect at the ports (the
+  SD buffer enabled in idle cycles, the parse gate forced open). Two have no
+  test yet: the controller's match of stash entry 2 at the apply edge of a
+  delete, and the SD walker's read flush at a new message.
+* A handshake between two regions completes one cycle later with the gates
+  working than with them forced open, as the enable rules make it. The bench
+  runs with the gates working only.
+* The SD engine takes about 50 to 150 cycles a message, so a burst of more than
+  about 16 short SD frames fills the message queue. That drop is counted, but
+  no bench run provokes it.
+* The four-state simulation reads the synthesized netlist, because Icarus
+  cannot read one construct of the configuration unit.

@@ -75,3 +75,14 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - not run
      - 59.7%
      - :doc:`05_global_route_after_rtl_fixes`
+   * - 6
+     - as run 5
+     - detailed route, sign-off run
+     - 37,209
+     - -0.895
+     - -21.0
+     - -0.057 (fast, func)
+     - 0
+     - 0 router markers
+     - 59.7%
+     - :doc:`06_first_routed_signoff`

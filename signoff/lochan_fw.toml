@@ -1,4 +1,4 @@
-include = "signoff/lochan_fw.limits.toml"
+include = ["signoff/lochan_fw.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 

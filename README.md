@@ -7,7 +7,7 @@ frame order, and opens pinholes for the flows that SOME/IP-SD subscribes set up.
 tables of 1,024 pinholes and 512 offers, and a 4 KB SD message buffer), six regional clock gates on a planned
 clock trunk, and eight scan chains.
 
-![Placed block, run 5](runs/layout.png)
+![Routed block, run 6](runs/routed_run6.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports and behaviour) and
 [doc/plan.rst](doc/plan.rst) (architecture, floorplan, clocking). Integration notes are in
@@ -17,38 +17,43 @@ and the run records in [runs/](runs/runs.rst).
 ## Status
 
 The bench, coverage and mutant figures below come from the commit that carries this README. The flow
-figures of run 5 come from the RTL of commit e876ebb, which is the frozen RTL; run 4 and earlier used older
-RTL. Each row names its run, and [runs/](runs/runs.rst) has the records.
+figures of runs 5 and 6 come from the RTL of commit e876ebb, which is the frozen RTL, and the flow scripts of
+the commit that carries this README; run 4 and earlier used older RTL. Each row names its run, and [runs/](runs/runs.rst) has the records.
 
-**Not signed off.** The RTL, the testbench, the flow through global routing and the clock trunk are in place;
-detailed routing, the GDS and a full sign-off run on a routed database are not done yet. The RTL is frozen
-as it stands in commit e876ebb (see doc/plan.rst, Outline at RTL freeze).
+**Not signed off.** The first whole sign-off run on the routed database (run 6) fails on setup and hold
+slack, on slew, load and fanout, and on port skew in shift mode; every such item stands in
+signoff/pending with its figure. The RTL is frozen as it stands in commit e876ebb (see doc/plan.rst,
+Outline at RTL freeze).
 
 Closed:
 
 - Specification, interface, design review table (DR-1 to DR-16 and R2-1 to R2-5), reference model, Murphi models
   of the pinhole table.
 - Full RTL at full size (ten SRAMs, 1,024 pinhole rows, 512 offer rows, 4 KB SD buffer, STASH_DEPTH 4).
-- Testbench: eleven runs pass on the RTL; coverage and mutants pass (26 of 30 and 16 of 20 caught).
-- Flow through synthesis, scan replacement, floorplan, power grid, placement and scan stitching (eight chains,
-  one lockup latch), with the floorplan and scan check; the sign-off command's early check passes on the
-  stitched placement.
+- Testbench: eleven runs pass on the RTL and on the synthesized and final netlists; coverage and mutants pass
+  (26 of 30 and 16 of 20 caught).
+- Flow through synthesis, scan replacement, floorplan, power grid, placement, scan stitching (eight chains, one
+  lockup latch), clock trunk and trees, global route and detailed route, GDS.
+- In the sign-off run on the routed database: equivalence with the synthesized netlist and with the RTL,
+  structure, crossings, placement, macros, grid, routing (no marker, open or short), antennas, LVS, power and
+  static IR drop (0.11% per rail, fed only where the chip's TopMetal2 straps cross).
 - Scan shift simulation through all eight chains and the four-state simulation pass on the stitched and the
   synthesized netlists, and each fails on a damaged copy.
-- Clock trunk by script from the trunk plan, regional trees, timing repair after the tree, and a global route
-  with no overflow.
 
 Open:
 
-- Setup at global route is -0.171 ns (run 5), a configuration decode from the parser into the TTL clamp
-  register; detailed routing was started from that database but its result is not recorded here.
-- Detailed routing, antenna repair, fill, GDS, hand-off views, IR analysis, and the full sign-off run on a
-  routed database (DRC, LVS, extracted timing, power, drop, gate simulation of the final netlist).
-- The clock figures are estimates on placement parasitics; the own clock scripts have not run on a routed
-  database.
-- The design is 37,279 logic cells against the planned 31,000 at the smallest stash depth (runs 2 and 3).
-- Items listed in signoff/pending, among them the locked planned size of 62,000 cells, which is twice the
-  requirements' estimate of 31,000 (row `limits-cells`).
+- Setup -0.895 ns in func at the slow corner, hold -0.057 ns in func at the fast corner, and hold -1.559 ns in
+  shift on the time-base crossing (run 6). A repair stage on extracted wires is the next flow stage.
+- 27 slew, 39 capacitance and 2 fanout misses (run 6), and port skew 2.10 ns in shift mode on the tb_seconds
+  port registers against 1.2 ns.
+- DRC: see the last row of the table.
+- The own clock scripts (insertion, skew, gate share, gate latency against the plan) have not run on the routed
+  database; the clock figures below are from placement parasitics.
+- Hand-off views (LEF, Liberty per corner, SPEF) were not built from the run 6 database, and runs/signoff.csv
+  is not recorded.
+- The design is 37,209 logic cells against the planned 31,000 at the smallest stash depth (runs 2, 3 and 5).
+- The locked planned size of 62,000 cells is twice the requirements' estimate of 31,000 (signoff/pending,
+  row `limits-cells`).
 
 ## Targets and results
 
@@ -68,9 +73,12 @@ Open:
 | Gate latency against the trunk plan | within 150 ps | within 51 ps, placement parasitics | run 5 |
 | Outline | 3:2, 52% at RTL freeze | 2,562 x 1,708 um derived; trial outline 2,400 x 1,600 um at 59.4% | run 4, doc/plan.rst |
 | Layers | Metal1 to Metal5 signals, TopMetal1 grid | held by flow/check.tcl at placement | CI |
-| Static IR drop | at most 3% per rail | not run | |
-| DRC, LVS | no marker | not run (no GDS yet) | |
-| Sign-off | SIGNOFF PASS | not run on a routed database | |
+| Static IR drop | at most 3% per rail | VDD 0.11% (1.34 mV), VSS 0.11% (1.37 mV) | run 6 |
+| LVS | clean | clean | run 6 |
+| Router markers, opens, shorts | none | none | run 6 |
+| Setup, routed (slow, func) / hold (fast, func) | 0 ns | -0.895 ns (TNS -21.0) / -0.057 ns | run 6 |
+| DRC | no marker | DRC_RESULT | run 6 |
+| Sign-off | SIGNOFF PASS | not signed off (run 6) | |
 
 ## Building and testing
 

@@ -6,6 +6,9 @@ set gate_range {4 8}
 # Flops behind a gate are found by walking from its output through the tree's buffers.
 proc flops_below {net} {
   set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue

@@ -57,4 +57,56 @@ Diagnosis and next step
 * The shift-mode hold and port-skew misses come from clocking the short clk_tb tree and the long clk_core
   tree from one port in shift mode. They need hold repair in shift mode on those paths and a clk_tb tree
   balanced to the clk_core registers.
-* The own clock scripts and the scan shift simulation were not run on this database.
+* The scan shift simulation was not run on this database.
+
+Worst paths by mode and corner
+------------------------------
+
+From the sign-off run's reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``)::
+
+    func slow_1p08V_125C setup      -0.895 ns  u_ph_ctrl.compare_own_q_reg -> u_lookup.push_reason_q[0]_reg
+    func slow_1p08V_125C hold        0.178 ns  u_sd.u_writer.write_data_q[2]_reg -> u_sd.u_buffer.u_macro_low
+    func typ_1p20V_25C setup         1.591 ns  report_tready -> u_report.report_tdata_q[17]_reg
+    func typ_1p20V_25C hold          0.099 ns  u_lookup.u_verdict_queue.verdict_valid_q_reg -> verdict_valid
+    func fast_1p32V_m40C setup       2.212 ns  report_tready -> u_report.report_tdata_q[17]_reg
+    func fast_1p32V_m40C hold       -0.057 ns  u_sd.u_walker.learn_endpoints_q[46]_reg -> u_sd.u_walker.learn_endpoints_q[94]_reg
+    shift slow_1p08V_125C setup     19.414 ns  u_reset_tb.stage2_q_reg -> scan_lockup_0
+    shift slow_1p08V_125C hold      -1.559 ns  u_timebase.tb_gray_q[13]_reg -> u_timebase.g_sync_gray[13].u_sync.stage1_q_reg
+    shift typ_1p20V_25C setup       19.545 ns  u_reset_tb.stage2_q_reg -> scan_lockup_0
+    shift typ_1p20V_25C hold        -1.046 ns  u_timebase.tb_gray_q[13]_reg -> u_timebase.g_sync_gray[13].u_sync.stage1_q_reg
+    shift fast_1p32V_m40C setup     19.617 ns  u_reset_tb.stage2_q_reg -> scan_lockup_0
+    shift fast_1p32V_m40C hold      -0.774 ns  u_timebase.tb_gray_q[13]_reg -> u_timebase.g_sync_gray[13].u_sync.stage1_q_reg
+
+Clock figures on the routed database
+------------------------------------
+
+Our clock scripts ran on the run 6 database with the sign-off run's slow-corner parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed
+     - Limit
+   * - Insertion delay, SRAM clock pins included
+     - 3.190 ns at u_config.ttl_clamp_q[10]
+     - 3.0 ns
+   * - Skew over the clk_core registers
+     - 0.864 ns (2.325 to 3.190 ns)
+     - 0.6 ns
+   * - Skew with the SRAM clock pins
+     - 1.168 ns (2.022 to 3.190 ns)
+     - reported only
+   * - Flops behind the gates
+     - 91.8% of 8,082, 6 gates
+     - 75%, 4 to 8 gates
+   * - Gate latency against the plan
+     - lookup +68, insert +135, stats +128 ps; parse +160, sd +157, offer +234 ps
+     - 150 ps
+   * - SRAM clock pins against 1.95 ns
+     - 2.022 to 2.184 ns
+     - 
+
+The routed clock wires are slower than the placement estimate by about 0.1 to 0.6 ns, most in the stats
+tree, which spans the north-west corner. The trunk pads were set on placement parasitics and need setting
+again on the routed wires, and the stats tree needs splitting.

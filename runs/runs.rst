@@ -30,7 +30,7 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - not run
      - not run
      - 58.8% synth, 62.9% placed
-     - :doc:`01_first_placement`
+     - ``01_first_placement.rst``
    * - 2
      - stash 4, 8, 12
      - synthesis
@@ -41,7 +41,7 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - 
      - 
      - 
-     - :doc:`02_stash_depth`
+     - ``02_stash_depth.rst``
    * - 3
      - stash 4, report queue 4, failure input register
      - placement
@@ -52,7 +52,7 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - not run
      - not run
      - 53.8% floorplan
-     - :doc:`03_report_queue`
+     - ``03_report_queue.rst``
    * - 4
      - as run 3
      - global route
@@ -63,7 +63,7 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - 0
      - not run
      - 59.4% (cells and macros over the core)
-     - :doc:`04_clock_tree_global_route`
+     - ``04_clock_tree_global_route.rst``
    * - 5
      - as run 4, with the offer slot counter and the offer failure register
      - global route
@@ -74,7 +74,7 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - 0
      - not run
      - 59.7%
-     - :doc:`05_global_route_after_rtl_fixes`
+     - ``05_global_route_after_rtl_fixes.rst``
    * - 6
      - as run 5
      - detailed route, sign-off run
@@ -85,4 +85,4 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - 0
      - 0 router markers
      - 59.7%
-     - :doc:`06_first_routed_signoff`
+     - ``06_first_routed_signoff.rst``

@@ -47,8 +47,9 @@ Open:
 - 27 slew, 39 capacitance and 2 fanout misses (run 6), and port skew 2.10 ns in shift mode on the tb_seconds
   port registers against 1.2 ns.
 - DRC: see the last row of the table.
-- The own clock scripts (insertion, skew, gate share, gate latency against the plan) have not run on the routed
-  database; the clock figures below are from placement parasitics.
+- On the routed database the own clock scripts find insertion delay 3.190 ns (limit 3.0), register skew
+  0.864 ns (limit 0.6), and three gates 157 to 234 ps late against the trunk plan (tolerance 150 ps); the gate
+  share passes at 91.8%.
 - Hand-off views (LEF, Liberty per corner, SPEF) were not built from the run 6 database, and runs/signoff.csv
   is not recorded.
 - The design is 37,209 logic cells against the planned 31,000 at the smallest stash depth (runs 2, 3 and 5).
@@ -67,10 +68,10 @@ Open:
 | Setup at global route (slow) | 0 ns | -0.171 ns, TNS -0.389 ns (open) | run 5 |
 | Hold at global route (fast) | 0 ns | +0.032 ns | run 5 |
 | Global route overflow | 0 | 0 | run 5 |
-| clk_core insertion delay | at most 3.0 ns | 2.566 ns latest register, placement parasitics | run 5 |
-| clk_core skew over registers | at most 0.6 ns | 0.383 ns, placement parasitics | run 5 |
-| Flops behind the regional gates | at least 75%, 4 to 8 gates | 91.8%, 6 gates | run 5 |
-| Gate latency against the trunk plan | within 150 ps | within 51 ps, placement parasitics | run 5 |
+| clk_core insertion delay | at most 3.0 ns | 3.190 ns routed (open); 2.566 ns on placement parasitics | run 6, run 5 |
+| clk_core skew over registers | at most 0.6 ns | 0.864 ns routed (open), 1.168 ns with the SRAM pins; 0.383 ns on placement parasitics | run 6, run 5 |
+| Flops behind the regional gates | at least 75%, 4 to 8 gates | 91.8% of 8,082, 6 gates | run 6 |
+| Gate latency against the trunk plan | within 150 ps | lookup +68, insert +135, stats +128 ps; parse +160, sd +157, offer +234 ps (open) | run 6 |
 | Outline | 3:2, 52% at RTL freeze | 2,562 x 1,708 um derived; trial outline 2,400 x 1,600 um at 59.4% | run 4, doc/plan.rst |
 | Layers | Metal1 to Metal5 signals, TopMetal1 grid | held by flow/check.tcl at placement | CI |
 | Static IR drop | at most 3% per rail | VDD 0.11% (1.34 mV), VSS 0.11% (1.37 mV) | run 6 |

@@ -34,7 +34,8 @@ GDS. No repair on extracted wires came between the route and the sign-off run.
    * - clocks
      - fail: port skew 2.10 ns in shift at the slow corner (limit 1.2 ns) on the tb_seconds port registers
    * - drc
-     - see the README; the deck's run is the longest of the checks
+     - pass: no marker from the main and the extra rules (the kit's macros as black boxes, density not
+       checked), 1,317 s
    * - record
      - fail: no recorded figures yet
 

@@ -35,8 +35,8 @@ Closed:
 - Flow through synthesis, scan replacement, floorplan, power grid, placement, scan stitching (eight chains, one
   lockup latch), clock trunk and trees, global route and detailed route, GDS.
 - In the sign-off run on the routed database: equivalence with the synthesized netlist and with the RTL,
-  structure, crossings, placement, macros, grid, routing (no marker, open or short), antennas, LVS, power and
-  static IR drop (0.11% per rail, fed only where the chip's TopMetal2 straps cross).
+  structure, crossings, placement, macros, grid, routing (no marker, open or short), antennas, DRC (main and
+  extra rules), LVS, power and static IR drop (0.11% per rail, fed only where the chip's TopMetal2 straps cross).
 - Scan shift simulation through all eight chains and the four-state simulation pass on the stitched and the
   synthesized netlists, and each fails on a damaged copy.
 
@@ -46,7 +46,6 @@ Open:
   shift on the time-base crossing (run 6). A repair stage on extracted wires is the next flow stage.
 - 27 slew, 39 capacitance and 2 fanout misses (run 6), and port skew 2.10 ns in shift mode on the tb_seconds
   port registers against 1.2 ns.
-- DRC: see the last row of the table.
 - On the routed database the own clock scripts find insertion delay 3.190 ns (limit 3.0), register skew
   0.864 ns (limit 0.6), and three gates 157 to 234 ps late against the trunk plan (tolerance 150 ps); the gate
   share passes at 91.8%.
@@ -78,7 +77,7 @@ Open:
 | LVS | clean | clean | run 6 |
 | Router markers, opens, shorts | none | none | run 6 |
 | Setup, routed (slow, func) / hold (fast, func) | 0 ns | -0.895 ns (TNS -21.0) / -0.057 ns | run 6 |
-| DRC | no marker | DRC_RESULT | run 6 |
+| DRC (main and extra rules, macros as black boxes) | no marker | none | run 6 |
 | Sign-off | SIGNOFF PASS | not signed off (run 6) | |
 
 ## Building and testing

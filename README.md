@@ -37,8 +37,8 @@ Closed:
 - In the sign-off run on the routed database: equivalence with the synthesized netlist and with the RTL,
   structure, crossings, placement, macros, grid, routing (no marker, open or short), antennas, DRC (main and
   extra rules), LVS, power and static IR drop (0.11% per rail, fed only where the chip's TopMetal2 straps cross).
-- Scan shift simulation through all eight chains and the four-state simulation pass on the stitched and the
-  synthesized netlists, and each fails on a damaged copy.
+- Scan shift simulation through all eight chains passes on the routed netlist, and the four-state simulation
+  on the synthesized netlist; each fails on a damaged copy.
 
 Open:
 
@@ -49,8 +49,8 @@ Open:
 - On the routed database the own clock scripts find insertion delay 3.190 ns (limit 3.0), register skew
   0.864 ns (limit 0.6), and three gates 157 to 234 ps late against the trunk plan (tolerance 150 ps); the gate
   share passes at 91.8%.
-- Hand-off views (LEF, Liberty per corner, SPEF) were not built from the run 6 database, and runs/signoff.csv
-  is not recorded.
+- Hand-off views (LEF, Liberty per corner, SPEF) were not built from the run 6 database, runs/signoff.csv
+  is not recorded, and `make signoff` has not yet been run from a clean checkout.
 - The design is 37,209 logic cells against the planned 31,000 at the smallest stash depth (runs 2, 3 and 5).
 - The locked planned size of 62,000 cells is twice the requirements' estimate of 31,000 (signoff/pending,
   row `limits-cells`).

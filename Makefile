@@ -19,8 +19,9 @@ PLACE_KEY := $(call stage_key,flow/load.tcl flow/place.tcl $(FUNC_SDC),$(PDN_KEY
 STITCH_KEY := $(call stage_key,flow/load.tcl flow/stitch.tcl,$(PLACE_KEY) $(TIEHI_CELL) $(MIN_BUFFER_CELL))
 CTS_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/cts.tcl flow/trunk_plan.tcl $(FUNC_SDC),$(STITCH_KEY) $(CTS_INPUT) $(FAST_LIBS) $(HOLD_MARGIN) $(SETUP_MARGIN))
 GRT_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/grt.tcl $(FUNC_SDC),$(CTS_KEY) $(LAYER_ADJUSTMENTS))
-ROUTE_KEY := $(call stage_key,flow/load.tcl flow/route.tcl,$(GRT_KEY) $(FILL_CELLS))
-FINAL_KEY := $(call stage_key,flow/load.tcl flow/final.tcl,$(ROUTE_KEY))
+ROUTE_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/route.tcl,$(GRT_KEY) $(FILL_CELLS))
+REPAIR_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/trunk_plan.tcl flow/extract.tcl flow/route_repair_shift.tcl flow/route_repair.tcl flow/route_antennas.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
+FINAL_KEY := $(call stage_key,flow/load.tcl flow/final.tcl,$(REPAIR_KEY))
 GDS_KEY := $(call stage_key,$(KLAYOUT_TECH),$(FINAL_KEY) $(CELL_GDS) $(SRAM_GDS) $(CELL_LEFS))
 VIEWS_KEY := $(call stage_key,flow/load.tcl flow/views.tcl flow/sta.tcl $(FUNC_SDC) $(SHIFT_SDC),$(FINAL_KEY) $(RCX_RULES) $(FAST_LIBS))
 
@@ -33,7 +34,7 @@ define run_stage
 	@touch $(STAMPS)/$(1).$(3)
 endef
 
-.PHONY: synth scan floorplan pdn place stitch cts grt route final gds views clock-checks clock-checks-bad power-sources signoff constraints check check-damaged flow-ci clean ci model scan-sim xcheck
+.PHONY: synth scan floorplan pdn place stitch cts grt route repair final gds views clock-checks clock-checks-bad power-sources signoff scan-sim-final constraints check check-damaged flow-ci clean ci model scan-sim xcheck
 
 # STAGES
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
@@ -72,8 +73,15 @@ route: $(STAMPS)/route.$(ROUTE_KEY)
 $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/grt.$(GRT_KEY)
 	$(call run_stage,route,$(OPENROAD) -log $(LOGS)/8_route.log flow/route.tcl,$(ROUTE_KEY))
 
+# Timing is repaired once more on the extracted wires of the routed design: shift-mode hold in
+# a session with the shift constraints, then the functional repair, which routes the changed
+# nets again, then the antenna repair in a session of its own.
+repair: $(STAMPS)/repair.$(REPAIR_KEY)
+$(STAMPS)/repair.$(REPAIR_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+	$(call run_stage,repair,EXTRACT_ODB=$(BUILD)/8_route.odb EXTRACT_PREFIX=$(BUILD)/8_route $(OPENROAD) -log $(LOGS)/8_1_extract.log flow/extract.tcl && $(OPENROAD) -log $(LOGS)/8_1_repair_shift.log flow/route_repair_shift.tcl && $(OPENROAD) -log $(LOGS)/8_1_repair.log flow/route_repair.tcl && $(OPENROAD) -log $(LOGS)/8_1_antennas.log flow/route_antennas.tcl,$(REPAIR_KEY))
+
 final: $(STAMPS)/final.$(FINAL_KEY)
-$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/repair.$(REPAIR_KEY)
 	$(call run_stage,final,$(OPENROAD) -log $(LOGS)/9_final.log flow/final.tcl,$(FINAL_KEY))
 
 # The .lyt names its LEF files relative to the folder of the DEF that it streams.
@@ -112,7 +120,7 @@ clock-checks: views
 
 # Every check must report a miss on a damaged copy of the routed design: one parser flop behind
 # twelve delay cells, the offer gate behind four, and every flop of the stats gate moved onto
-# the clock port's net. The trunk check must also miss on a plan with one wrong target.
+# the stats region's ungated tap. The trunk check must also miss on a plan with one wrong target.
 expect_miss = \
 	if $(2) $(OPENROAD) -log $(LOGS)/$(1).log $(3) > $(LOGS)/$(1).out 2>&1; then \
 	  echo "$(3) passed on $(4)"; exit 1; \
@@ -133,12 +141,19 @@ clock-checks-bad: views
 
 # SIGN-OFF
 # From a clean checkout this builds every stage, then runs the sign-off command and the
-# project's own clock checks, and fails if any of them fails.
+# project's own checks (clock scripts and their damaged inputs, the scan flush on the final
+# netlist and on a broken chain, the four-state simulation), and fails if any of them fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 signoff: gds views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) clock-checks clock-checks-bad || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) clock-checks clock-checks-bad scan-sim-final xcheck || status=1; \
 	exit $$status
+
+# The scan flush on the final netlist, and on a copy with one chain broken, which must fail.
+scan-sim-final: final
+	tests/scan/scan_shift.sh --netlist $(BUILD)/final.v
+	tests/scan/scan_shift.sh --netlist $(BUILD)/final.v --break
 
 # CHECKS
 constraints: place

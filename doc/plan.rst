@@ -493,11 +493,13 @@ Enable timing
 Each enable flop is placed beside its gate, and its output goes to ``GATE``
 through a short wire with no logic. The decode sits in front of the enable
 flop, where it has a full register-to-register cycle. The enable flop itself
-is an ungated register. The skew limit keeps it near the register latency of
-about 2.6 ns, while its gate's clock arrives at about 1.3 ns. The enable path
-therefore loses the gate's 1.3 ns latency advantage from its cycle, and it
-still meets setup against its own gate's clock arrival with a wide margin and
-no exception.
+is an ungated register. The skew limit keeps it near the register latency
+(2.75 ns in version 4 of the trunk plan), while its gate's clock arrives at
+0.8 to 1.3 ns. The enable path therefore loses the gate's latency advantage
+from its cycle, and it still meets setup against its own gate's clock arrival
+with a wide margin and no exception. The table was worked for an enable flop
+at 2.60 ns and a gate at 1.30 ns; with 2.75 and 0.80 ns the setup slack is
+about +4.8 ns.
 
 .. list-table:: Enable path at the slow corner
    :header-rows: 1
@@ -529,123 +531,158 @@ Trunk plan
 ==========
 
 The trunk plan is the file ``flow/trunk_plan.tcl``, which the clock tree stage
-reads. It was written before clock tree synthesis and gives a target latency
-at the slow corner, with the 5% derate, for each regional gate and each SRAM
-clock pin. We derive the targets from the trunk length to each sink:
+and the post-route repair read. It gives a target latency at the slow corner,
+with the 5% derate, for each regional gate and each SRAM clock pin, and one
+register target for every region's flops. Each version was committed before
+the tree that it planned was built:
 
-* the port and its wire to the first trunk buffer take 0.04 ns,
-* each ``sg13g2_buf_16`` trunk stage takes 0.15 ns over spans of 350 to 800 um,
-* Metal4 and Metal5 trunk wire adds 0.03 ns per mm,
+* version 1, before run 4, from the trunk model alone;
+* version 2, before run 7, with the tree delays and trunk stages of run 6's
+  routed trees;
+* version 3, for run 8, with band buffers, a routed allowance and the stats
+  gate's target from run 7;
+* version 4, before run 9, with the register target and the gate targets from
+  run 8's routed band trees (``runs/``).
+
+The model behind the targets:
+
+* the port and its wire to the first trunk buffer take 0.03 ns,
+* each ``sg13g2_buf_16`` trunk stage takes 0.10 ns over spans of 350 to 800 um,
+  wire included (run 6 routed them at about 0.10 ns, runs 7 and 8 at 0.13 to
+  0.22 ns),
 * a gate or pin below its target gets ``sg13g2_buf_2`` pads of 0.10 ns each in
-  front of it, so each target is at least its unpadded trunk latency.
+  front of it (0.11 to 0.13 ns routed), so each target is at least its
+  unpadded trunk latency.
 
-The registers of every region are planned to arrive together at 2.35 ns.
-Under each gate come the gate cell and its driver (about 0.35 ns) and a tree
-with clusters of eight. A first tree gave the delay from each gate's clock pin
-to the mean of its flops, and each gate target is the register target less
-that tree delay. The SRAM clock pins are planned 0.40 ns before the registers
-that capture their read data, at 1.95 ns, so that the read path gains that
-time and the macros' input hold shrinks. A leaf ``sg13g2_buf_4`` stands just
+Placement estimates of the trunk ran 0.07 to 0.21 ns faster than the routed
+wires in runs 7 and 8. The tree stage therefore pads each gate and SRAM pin to
+its target less a routed allowance of 0.10 ns, and the post-route repair adds
+a pad wherever the extracted latency is still more than half a pad short of
+its target.
+
+Under each gate come the gate cell and its driver, then one band buffer in
+each band that holds the gate's flops (the logic column west of the SRAMs, and
+each SRAM channel), then a tree with clusters of eight below each band buffer.
+The bands keep every tree on one side of the SRAM strips, which a routed clock
+wire can cross only through the 20 um gap between a strip's halves or round
+its west end; in run 7 the trees that crossed gave the latest leaves, up to
+0.9 ns behind their region's mean, and in run 8 every band stayed within about
+0.1 ns of its own mean. Every tree root is padded to the register target: at
+the tree stage to the target less a tree allowance of 0.40 ns, on placement
+estimates, since run 8's band trees routed between 0.09 ns earlier and 0.44 ns
+later than estimated (0.63 ns for the one band that the offer gate feeds across
+offer way 1), and after routing to the target itself, on the extraction.
+
+Run 8, with the register target at 2.35 ns, routed its band means at 2.11 to
+2.98 ns; pads can bring a band up to the target but never down. The latest
+band that no gate pad delays is the SD gate's 1,365 flops in the SD channel,
+at 2.75 ns (1.28 ns at the gate, 1.47 ns below it). Version 4 therefore plans
+the registers at 2.75 ns, and the gates that had pads in front of them and late
+bands below them (parse, insert, offer) lose those pads: their targets are
+their unpadded latencies, the placement estimate plus the 0.14 to 0.20 ns that
+routing added in runs 7 and 8. With every band within about 0.1 ns of its mean,
+the latest register should arrive by about 2.85 ns, under the 3.0 ns insertion
+limit, with a register skew near 0.3 ns.
+
+The SRAM clock pins stay at 1.95 ns, 0.80 ns before the registers that capture
+their read data (0.40 ns in versions 1 to 3), so that the read path, the
+tightest path of the block (see SRAM timing), gains that time, and the macros'
+input hold shrinks. Their address and data inputs come straight from registers
+and lose the same time from a full cycle. A leaf ``sg13g2_buf_4`` stands just
 outside the halo in line with each ``A_CLK`` pin, 386.4 um from the macro's
 west edge.
 
-.. list-table::
+.. list-table:: Trunk plan, version 4
    :header-rows: 1
-   :widths: 26 16 12 18 14 14
+   :widths: 26 16 12 22 24
 
    * - Sink
      - Trunk length (um)
      - Trunk buffers
-     - Unpadded (ns)
-     - Tree below (ns)
+     - Unpadded, estimated (routed) (ns)
      - Target (ns)
    * - Gate lookup (1,139 flops)
      - 1,500
      - 3
-     - 0.54
-     - 1.08
-     - 1.27
+     - 0.51
+     - 1.16 (5 pads)
    * - Gate parse (634 flops)
-     - 1,840
+     - 1,790
      - 4
-     - 0.70
-     - 0.97
-     - 1.38
-   * - Gate insert (1,970 flops)
-     - 1,700
+     - 0.72 (about 0.86)
+     - 0.87
+   * - Gate insert (1,438 flops)
+     - 1,750
      - 4
-     - 0.69
-     - 1.07
-     - 1.28
+     - 0.70 (about 0.84)
+     - 0.85
    * - Gate sd (1,520 flops)
      - 2,900
      - 7
-     - 1.18
-     - 1.13
-     - 1.22
+     - 1.15 (1.28)
+     - 1.24
    * - Gate offer (530 flops)
      - 2,360
      - 5
-     - 0.86
-     - 0.94
-     - 1.41
-   * - Gate stats (3,482 flops)
-     - 2,330
-     - 5
-     - 0.86
-     - 1.21
-     - 1.14
+     - 0.90 (about 1.09)
+     - 1.04
+   * - Gate stats (2,155 flops)
+     - 1,850
+     - 4
+     - 0.72 (0.80)
+     - 0.80
    * - Pinhole ways, low halves (2 pins)
      - 1,670
      - 4 and the leaf
      - 0.85
-     -
      - 1.95
    * - Pinhole ways, high halves (2 pins)
      - 2,470
      - 5 and the leaf
      - 1.00
-     -
      - 1.95
    * - Offer ways, low halves (2 pins)
      - 2,110
      - 5 and the leaf
      - 1.02
-     -
      - 1.95
    * - Offer ways, high halves (2 pins)
      - 2,910
      - 6 and the leaf
      - 1.17
-     -
      - 1.95
    * - SD buffer, low half
      - 2,570
      - 6 and the leaf
-     - 1.17
-     -
+     - 1.15
      - 1.95
    * - SD buffer, high half
      - 3,370
      - 8 and the leaf
-     - 1.42
-     -
+     - 1.40
      - 1.95
    * - Registers
      -
      -
      -
-     -
-     - 2.35
+     - 2.75
+
+The stats gate stands at its flops' centroid in the logic column, on the
+third seam buffer's net. Earlier versions had these gate targets, for lookup,
+parse, insert, sd, offer and stats: version 1 1.27, 1.38, 1.28, 1.22, 1.41 and
+1.14 ns; version 2 1.16, 1.27, 1.16, 1.24, 1.24 and 0.53 ns; version 3 as
+version 2 with stats at 0.80 ns. Versions 1 to 3 planned the registers at
+2.35 ns.
 
 The limits are 3.0 ns of insertion delay to every sink, SRAM pins included,
 0.6 ns of skew over the ``clk_core`` registers, and routed gate latency within
-150 ps of its target. With registers at 2.35 ns and 0.6 ns of skew the latest
-register arrives at 2.65 ns, which leaves 0.35 ns of the insertion budget.
-Our clock scripts (``flow/clock_insertion.tcl``, ``flow/clock_skew.tcl``,
-``flow/clock_gate_share.tcl``) measure all four figures on the routed database,
-report the skew with the SRAM pins included too, and list the planned and
-routed latency of every gate and SRAM pin side by side for the hand-off.
+150 ps of its target. With registers at 2.75 ns, the latest register may come
+0.25 ns after the mean before the insertion limit binds. Our clock scripts
+(``flow/clock_insertion.tcl``, ``flow/clock_skew.tcl``,
+``flow/clock_gate_share.tcl``, ``flow/clock_trunk.tcl``) measure all four
+figures on the routed database, report the skew with the SRAM pins included
+too, and list the planned and routed latency of every gate and SRAM pin side
+by side for the hand-off.
 
 SRAM timing
 ===========

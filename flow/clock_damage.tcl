@@ -8,19 +8,24 @@ set block [ord::get_db_block]
 set flop [lindex [get_cells u_parser.*_reg] 0]
 set pin [get_pins -of_objects $flop -filter "name == CLK"]
 for {set index 0} {$index < 12} {incr index} {
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name damage_flop_$index \
+    -net_name damage_flop_net_$index
   set pin [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]] -filter "name == A"]
 }
 
 # The offer gate's clock pin goes behind four more.
 set pin [get_pins u_gate_offer.u_cell/CLK]
 for {set index 0} {$index < 4} {incr index} {
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name damage_gate_$index \
+    -net_name damage_gate_net_$index
   set pin [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]] -filter "name == A"]
 }
 
-# Every flop behind the stats gate is moved onto the clock port's net.
+# Every flop behind the stats gate is moved onto the net of the stats region's ungated tap.
 proc move_flops {net source} {
+  if {$net eq "NULL"} {
+    return
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -35,6 +40,7 @@ proc move_flops {net source} {
     }
   }
 }
-move_flops [[[$block findInst u_gate_stats.u_cell] findITerm GCLK] getNet] [[$block findBTerm clk_core] getNet]
+move_flops [[[$block findInst u_gate_stats.u_cell] findITerm GCLK] getNet] \
+  [[[$block findInst clock_ungated_stats] findITerm X] getNet]
 
 write_db $build/damaged/final.odb

@@ -43,12 +43,6 @@ proc place_near {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-proc location {inst} {
-  global dbu
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
 proc clock_net {name} {
   global block
   set net [odb::dbNet_create $block $name]
@@ -206,15 +200,83 @@ foreach gate_pin $gate_pins {
   puts [format "gate %s at (%.1f, %.1f) for %d sinks, fed by %s" $gate_name $x $y $count [$feed getName]]
 }
 
+# BANDS
+# The SRAM strips cut the block into bands: the logic column west of the macros, and the
+# channels between the strips. A clock wire that joins two bands must pass through the 20 um
+# gap between a strip's halves or round its west end, so a tree that spans bands detours when
+# routed: the first routed trees had their latest leaves, up to 0.9 ns behind their region's
+# mean, where a gated tree reached into a second channel. Each gated clock therefore drives one
+# band buffer in each band that holds its flops, at their centroid, and each band gets a tree of
+# its own.
+set strips {}
+foreach pattern {{^u_ph_way0\.} {^u_ph_way1\.} {^u_offer\..*way[^0-9]*0} {^u_offer\..*way[^0-9]*1} {^u_sd\.}} {
+  lappend strips [way_box $pattern]
+}
+set strips [lsort -real -index 1 $strips]
+set column_east [lindex [lindex $strips 0] 0]
+proc band_of {x y} {
+  global strips column_east
+  if {$x < $column_east} {
+    return column
+  }
+  set index 0
+  foreach strip $strips {
+    if {$y > ([lindex $strip 1] + [lindex $strip 3]) / 2.0} {
+      incr index
+    }
+  }
+  return channel$index
+}
+set banded [dict create]
+foreach gate_pin $gate_pins {
+  set gate [$gate_pin getInst]
+  set region [string range [lindex [split [$gate getName] .] 0] 7 end]
+  set gated_net [[[$block findInst clock_gated_$region] findITerm X] getNet]
+  set bands [dict create]
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend bands [band_of [expr {$x / $dbu}] [expr {$y / $dbu}]] $iterm
+  }
+  if {[dict size $bands] < 2} {
+    continue
+  }
+  dict set banded clock_gated_$region 1
+  dict for {band sinks} $bands {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+    }
+    set x [expr {$sum_x / [llength $sinks] / $dbu}]
+    set y [expr {$sum_y / [llength $sinks] / $dbu}]
+    set band_net [add_buffer clock_band_${region}_$band $tap_cell $gated_net $x $y]
+    foreach iterm $sinks {
+      $iterm connect $band_net
+    }
+    puts [format "band %s %s: %d sinks, buffer at (%.1f, %.1f)" $region $band [llength $sinks] $x $y]
+  }
+}
+
 # UNGATED SINKS
-# Each ungated flop joins the nearest ungated tap.
+# Each ungated flop joins the nearest ungated tap in its own band, or the nearest of all where
+# its band has none.
 foreach iterm $ungated_sinks {
   lassign [$iterm getAvgXY] found x y
+  set band [band_of [expr {$x / $dbu}] [expr {$y / $dbu}]]
   set best {}
   set best_distance 1e30
   foreach tap $ungated_taps {
     lassign $tap tap_x tap_y net
     set distance [expr {abs($tap_x - $x / $dbu) + abs($tap_y - $y / $dbu)}]
+    if {[band_of $tap_x $tap_y] ne $band} {
+      set distance [expr {$distance + 1e6}]
+    }
     if {$distance < $best_distance} {
       set best_distance $distance
       set best $net
@@ -226,7 +288,6 @@ foreach iterm $ungated_sinks {
 # SRAM CLOCK BRANCHES
 # A leaf buffer stands in the channel row just outside the halo, in line with the clock pin,
 # and drives that pin alone.
-set halo 20.0
 set sram_feeds [dict create]
 foreach iterm $sram_pins {
   set inst [$iterm getInst]
@@ -251,81 +312,29 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 
 # TRUNK LATENCY
-# Buffers are put in front of a gate, an SRAM leaf buffer or an ungated tap until the mean
-# arrival at its measured pins comes within half a buffer's delay of the target.
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-proc add_pads {name loads count} {
-  global pad_cell pad_count
-  for {set index 0} {$index < $count} {incr index} {
-    set first [lindex $loads 0]
-    lassign [location [$first getInst]] x y
-    set load_pins {}
-    foreach load $loads {
-      lappend load_pins [get_pins [pin_name $load]]
-    }
-    dict incr pad_count $name
-    set pad_name clock_pad_${name}_[dict get $pad_count $name]
-    insert_buffer -buffer_cell $pad_cell -net [get_nets [[$first getNet] getName]] -load_pins $load_pins \
-      -location [list [expr {$x - 5}] $y] -buffer_name $pad_name -net_name ${pad_name}_net
-    # insert_buffer appends a number to both names, which are then set back.
-    set pad [[[$first getNet] getFirstOutput] getInst]
-    $pad rename $pad_name
-    [$first getNet] rename ${pad_name}_net
-    set loads [list [$pad findITerm A]]
-  }
-  return $loads
-}
-
-# A first batch stays short of the target, because the first buffer also takes the long wire.
-proc pad_to_target {name measured loads target} {
-  global pad_count pad_delay
-  set name [regsub -all {[^A-Za-z0-9]+} $name _]
-  dict set pad_count $name 0
-  set start [arrival $measured]
-  set latency $start
-  while {$target - $latency > 0.5 * $pad_delay && [dict get $pad_count $name] < 40} {
-    set count [expr {max(1, int(floor(($target - $latency) / $pad_delay)) - 1)}]
-    set loads [add_pads $name $loads $count]
-    estimate_parasitics -placement
-    set pad_delay [expr {max(0.02, ([arrival $measured] - $latency) / $count)}]
-    set latency [arrival $measured]
-  }
-  puts [format "pad %s from %.3f ns with %d buffers to %.3f ns, target %.2f ns" \
-    $name $start [dict get $pad_count $name] $latency $target]
-}
-
-# first guess of one buffer's delay, then the last one measured
-set pad_delay 0.10
+set pad_update {estimate_parasitics -placement}
+set pad_delay 0.10                   ;# first guess, then the last one measured
 dict for {gate target} $gate_targets {
   lassign [dict get $gate_feeds $gate] gate_pin tap_pin
-  pad_to_target $gate [list [pin_name $gate_pin]] [list $gate_pin $tap_pin] $target
+  pad_to_target $gate [list [pin_name $gate_pin]] [list $gate_pin $tap_pin] [expr {$target - $routed_allowance}]
 }
 dict for {macro target} $sram_targets {
   lassign [dict get $sram_feeds $macro] sram_pin leaf_pin
-  pad_to_target $macro [list [pin_name $sram_pin]] [list $leaf_pin] $target
+  pad_to_target $macro [list [pin_name $sram_pin]] [list $leaf_pin] [expr {$target - $routed_allowance}]
 }
 detailed_placement
 
 # LOCAL TREES
-# The tree builder sees only the nets below the gates and the ungated taps, and the clk_tb net,
-# so the trunk stays as placed. IHP's fanout limit of 8 holds the clusters to 8 sinks. Long
-# buffer distances keep the trees shallow, since the clock wires are routed on Metal4 and Metal5.
+# The tree builder sees only the nets below the band buffers, the one-band gates and the
+# ungated taps, and the clk_tb net, so the trunk stays as placed. IHP's fanout limit of 8 holds
+# the clusters to 8 sinks. With 500 um between buffers, the roots of the smaller trees drove 16
+# to 32 leaf buffers (run 7, and sign-off's fanout check on run 6); 200 um gives them more levels.
 set tree_nets {}
 set tree_sinks [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match clock_gated_* $name] && ![string match clock_ungated_* $name]} {
+  if {![string match clock_gated_* $name] && ![string match clock_ungated_* $name]
+      && ![string match clock_band_* $name] || [dict exists $banded $name]} {
     continue
   }
   set net [[$inst findITerm X] getNet]
@@ -342,18 +351,78 @@ lappend tree_nets clk_tb
 
 clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 150 \
-  -distance_between_buffers 500 -apply_ndr none
+  -distance_between_buffers 200 -apply_ndr none
+
+# FANOUT
+# Even at 200 um the tree builder gave the roots of three small trees 16 leaf buffers, twice
+# the library's fanout limit. Such a driver's loads are split by location into groups of at
+# most 8, each behind a new buffer at the group's centroid.
+proc split_fanout {limit} {
+  global block
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [$inst findITerm X] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set loads [lsort -real -index 1 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        lassign $load iterm x y
+        lappend pins [get_pins [pin_name $iterm]]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set name clkbuf_split_[incr count]
+      insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]] \
+        -buffer_name $name -net_name ${name}_net
+    }
+    puts "split the [llength $loads] loads of [$inst getName] into $groups groups"
+  }
+}
+split_fanout 8
 detailed_placement
 estimate_parasitics -placement
 
-# UNGATED TREES
-# Each ungated tree is brought to the register target in front of its tap, which leaves the
-# gate beside it untouched.
+# REGISTER TARGET
+# Each tree below a gate or a band buffer, and each ungated tree, is brought to the register
+# target in front of its root, which leaves the gate's own latency untouched.
 foreach {name sinks} $tree_sinks {
-  if {[string match clock_ungated_* $name]} {
-    pad_to_target $name $sinks [list [[$block findInst $name] findITerm A]] $register_target
-  }
+  pad_to_target $name $sinks [list [[$block findInst $name] findITerm A]] [expr {$register_target - $tree_allowance}]
 }
+
+# In shift mode clk_scan drives both clock ports, so the clk_tb tree is brought to the same
+# register target, which keeps the scan and crossing paths between the two trees free of hold
+# misses. In functional mode its latency only moves the time-base port budget, which counts
+# from its own registers.
+set tb_net [[$block findBTerm clk_tb] getNet]
+set tb_sinks {}
+foreach pin [all_registers -clock clk_tb -clock_pins] {
+  lappend tb_sinks [get_full_name $pin]
+}
+set tb_loads {}
+foreach iterm [$tb_net getITerms] {
+  lappend tb_loads $iterm
+}
+pad_to_target clk_tb $tb_sinks $tb_loads [expr {$register_target - $tree_allowance}]
 detailed_placement
 estimate_parasitics -placement
 

@@ -27,35 +27,29 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow
 set hold_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 puts [format "global route: setup %.3f ns at slow, hold %.3f ns at fast" $setup_before $hold_before]
 # Nets between the channels detour around the SRAM strips, so their routed length is
-# repaired here. Without -allow_congestion the incremental route stopped with GRT-0232 at the offer channel's
-# west mouth. The repairs therefore route through some overflow, and the whole design is routed
-# again after each round. A detour around an SRAM strip lengthens a weak gate's slope long
-# before the library's limit, so repair here works to a slope of 1.0 ns, which buffers those
-# nets.
+# repaired here. Without -allow_congestion the incremental route stopped with GRT-0232 at the
+# offer channel's west mouth, so the repairs route through some overflow and the whole design
+# is routed again below. A detour lengthens a weak gate's slope long before the library's
+# limit, so repair here works to a slope of 1.0 ns, which buffers those nets. A second round
+# gave its gain back at the next full route, since other nets then took the detours.
 set_max_transition 1.0 [current_design]
-for {set round 1} {$round <= 2} {incr round} {
-  set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-  set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-  if {$setup_slack >= 0 && $hold_slack >= 0} {
-    break
-  }
+if {$setup_before < 0 || $hold_before < 0} {
   global_route -start_incremental -allow_congestion
-  if {[catch {
-    repair_design
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_shift_hold $::env(HOLD_MARGIN)
+  # Without -allow_congestion here the incremental route ended in GRT-0116 (runs 7 and 8).
+  global_route -end_incremental -allow_congestion
+  # Outside the incremental route, which remove_buffers would stop with GRT-0703; the whole
+  # design is routed again below.
+  if {[llength [remove_buffer_chains 3]]} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     repair_shift_hold $::env(HOLD_MARGIN)
-    global_route -end_incremental
-  } message]} {
-    puts "repair at global route, round $round: $message"
   }
   detailed_placement
   check_placement -verbose
-  global_route -congestion_iterations 100 -allow_congestion -verbose
-  estimate_parasitics -global_routing
-  puts [format "global route after repair round %d: setup %.3f ns at slow, hold %.3f ns at fast" $round \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 }
 
 # The route that detailed routing follows has no overflow.

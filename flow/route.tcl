@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/repair.tcl
 
 read_db $build/7_grt.odb
 set block [ord::get_db_block]
@@ -16,15 +17,7 @@ set route_args [list -output_drc $reports/8_route_drc.rpt -droute_end_iter 64 -v
 detailed_route {*}$route_args
 
 # ANTENNAS
-# A diode needs a free site, so the fill is taken out around each repair and put back.
-for {set round 1} {$round <= 2 && [check_antennas -report_file $reports/8_route_antennas_$round.txt]} {incr round} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $reports/8_route_antennas.txt
+repair_routed_antennas $route_args $reports/8_route_antennas
 
 # REPORT
 set violations 0

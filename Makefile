@@ -73,12 +73,13 @@ route: $(STAMPS)/route.$(ROUTE_KEY)
 $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/grt.$(GRT_KEY)
 	$(call run_stage,route,$(OPENROAD) -log $(LOGS)/8_route.log flow/route.tcl,$(ROUTE_KEY))
 
-# Timing is repaired once more on the extracted wires of the routed design: shift-mode hold in
-# a session with the shift constraints, then the functional repair, which routes the changed
-# nets again, then the antenna repair in a session of its own.
+# Timing is repaired once more on the extracted wires of the routed design: clock pads against
+# the trunk plan and shift-mode hold in a session with the shift constraints, then two rounds of
+# functional repair, each on a fresh extraction and each routing the changed nets again, then
+# the antenna repair in a session of its own.
 repair: $(STAMPS)/repair.$(REPAIR_KEY)
 $(STAMPS)/repair.$(REPAIR_KEY): $(STAMPS)/route.$(ROUTE_KEY)
-	$(call run_stage,repair,EXTRACT_ODB=$(BUILD)/8_route.odb EXTRACT_PREFIX=$(BUILD)/8_route $(OPENROAD) -log $(LOGS)/8_1_extract.log flow/extract.tcl && $(OPENROAD) -log $(LOGS)/8_1_repair_shift.log flow/route_repair_shift.tcl && $(OPENROAD) -log $(LOGS)/8_1_repair.log flow/route_repair.tcl && $(OPENROAD) -log $(LOGS)/8_1_antennas.log flow/route_antennas.tcl,$(REPAIR_KEY))
+	$(call run_stage,repair,EXTRACT_ODB=$(BUILD)/8_route.odb EXTRACT_PREFIX=$(BUILD)/8_route $(OPENROAD) -log $(LOGS)/8_1_extract.log flow/extract.tcl && $(OPENROAD) -log $(LOGS)/8_1_repair_shift.log flow/route_repair_shift.tcl && REPAIR_ROUND=1 REPAIR_IN=8_1_shift.odb REPAIR_SPEF=8_route REPAIR_OUT=8_1_eco.odb $(OPENROAD) -log $(LOGS)/8_1_repair_1.log flow/route_repair.tcl && EXTRACT_ODB=$(BUILD)/8_1_eco.odb EXTRACT_PREFIX=$(BUILD)/8_1_eco $(OPENROAD) -log $(LOGS)/8_1_extract_2.log flow/extract.tcl && REPAIR_ROUND=2 REPAIR_IN=8_1_eco.odb REPAIR_SPEF=8_1_eco REPAIR_OUT=8_2_eco.odb $(OPENROAD) -log $(LOGS)/8_1_repair_2.log flow/route_repair.tcl && ANTENNA_IN=8_2_eco.odb ANTENNA_DRC=8_1_repair_drc_2.rpt $(OPENROAD) -log $(LOGS)/8_1_antennas.log flow/route_antennas.tcl,$(REPAIR_KEY))
 
 final: $(STAMPS)/final.$(FINAL_KEY)
 $(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/repair.$(REPAIR_KEY)

@@ -2,15 +2,28 @@ source flow/load.tcl
 source flow/repair.tcl
 
 # Antenna repair on the database that the post-route timing repair routed again, in a session
-# of its own, then the router's marker count of the last detailed route.
-read_db $build/8_1_eco.odb
+# of its own, then the router's marker count of the last detailed route. In run 8 one net kept
+# a ratio of 219 against 200 on Metal2 through three rounds at a margin of 10%, since the global
+# router's own check passed it each time; each round here plans with a wider margin.
+read_db $build/$::env(ANTENNA_IN)
 set block [ord::get_db_block]
 set_routing_layers -signal Metal1-$::env(MAX_ROUTING_LAYER)
-set route_args [list -output_drc $reports/8_1_repair_drc.rpt -droute_end_iter 64 -verbose 1]
-repair_routed_antennas $route_args $reports/8_1_repair_antennas
+set drc_report $reports/$::env(ANTENNA_DRC)
+set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+foreach margin {10 30 50} round {1 2 3} {
+  if {![check_antennas -report_file $reports/8_1_repair_antennas_$round.txt]} {
+    break
+  }
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $margin
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route {*}$route_args
+}
+set antenna_nets [check_antennas -report_file $reports/8_1_repair_antennas.txt]
 
 set violations 0
-set drc [open $reports/8_1_repair_drc.rpt]
+set drc [open $drc_report]
 foreach line [split [read $drc] "\n"] {
   if {[string match "violation type:*" $line]} {
     incr violations
@@ -19,6 +32,7 @@ foreach line [split [read $drc] "\n"] {
 close $drc
 set summary [open $reports/8_1_repair_route.txt w]
 puts $summary "router_violations $violations"
+puts $summary "antenna_nets $antenna_nets"
 close $summary
 
 write_db $build/8_1_repair.odb

@@ -1,9 +1,9 @@
 set corners {slow fast}
 source flow/load.tcl
 source flow/repair.tcl
-source flow/trunk_plan.tcl
 
-read_db $build/8_1_shift.odb
+set round $::env(REPAIR_ROUND)
+read_db $build/$::env(REPAIR_IN)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
@@ -16,89 +16,12 @@ source $::env(SET_RC_TCL)
 # (EST-0027): estimating placement parasitics before the extraction is read stops the repair
 # with EST-0104 (inconsistent parasitics state).
 foreach corner $corners {
-  read_spef -corner $corner $build/8_route_$corner.spef
+  read_spef -corner $corner $build/$::env(REPAIR_SPEF)_$corner.spef
 }
-set summary [open $reports/8_1_repair_timing.txt w]
+set summary [open $reports/8_1_repair_timing_$round.txt w]
 puts $summary [format "routed: setup %.3f ns at slow, hold %.3f ns at fast, setup tns %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] [sta::total_negative_slack -max]]
-
-# TRUNK LATENCY
-# The placement estimate of the clock wires runs slower than their extraction, so each gate,
-# SRAM leaf, ungated tap and the clk_tb tree gets the buffers it still lacks against the plan.
-# The shortfalls are read on the extracted wires before the incremental route starts, since
-# that replaces them with estimates, and each pad counts as 0.115 ns, the routed delay of run 8's
-# pads.
-proc register_pins_below {net} {
-  set found {}
-  if {$net eq "NULL"} {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set output [$inst findITerm X]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL"} {
-      set found [concat $found [register_pins_below [$output getNet]]]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend found [pin_name $iterm]
-    }
-  }
-  return $found
-}
-
-proc loads_of {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-set pad_cell sg13g2_buf_2
-set routed_pad_delay 0.115
-set shortfalls {}
-# An ungated tap shares the pads that go in front of its gate, so those count against it.
-proc plan_pads {name measured loads target {shared 0}} {
-  global shortfalls routed_pad_delay
-  set latency [arrival $measured]
-  set count [expr {max(0, int(floor(($target - $latency) / $routed_pad_delay + 0.5)) - $shared)}]
-  puts [format "routed %s %.3f ns, target %.2f ns, %d pads" $name $latency $target $count]
-  lappend shortfalls [list $name $loads $count]
-  return $count
-}
-dict for {gate target} $gate_targets {
-  set clock_pin [[$block findInst $gate.u_cell] findITerm CLK]
-  set shared [plan_pads ${gate}_routed [list [pin_name $clock_pin]] [loads_of [$clock_pin getNet]] $target]
-  set region [string range $gate 7 end]
-  set roots [list [$block findInst clock_ungated_$region]]
-  set bands {}
-  foreach inst [$block getInsts] {
-    if {[string match clock_band_${region}_* [$inst getName]]} {
-      lappend bands $inst
-    }
-  }
-  if {[llength $bands]} {
-    lappend roots {*}$bands
-  } else {
-    lappend roots [$block findInst clock_gated_$region]
-  }
-  foreach root $roots {
-    plan_pads [$root getName]_routed [register_pins_below [[$root findITerm X] getNet]] [list [$root findITerm A]] \
-      $register_target $shared
-  }
-}
-dict for {macro target} $sram_targets {
-  set clock_pin [[$block findInst [string map {[ \\[ ] \\]} $macro]] findITerm A_CLK]
-  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
-  plan_pads [$leaf getName]_routed [list [pin_name $clock_pin]] [list [$leaf findITerm A]] $target
-}
-set tb_net [[$block findBTerm clk_tb] getNet]
-plan_pads clk_tb_routed [register_pins_below $tb_net] [loads_of $tb_net] $register_target
 
 # REPAIR
 # Every cell is kept where it is unless the repair resizes it or adds it.
@@ -112,12 +35,11 @@ remove_fillers
 destroy_wires_at [remove_buffer_chains 3]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 global_route -start_incremental -allow_congestion
-set pad_count [dict create]
-foreach shortfall $shortfalls {
-  lassign $shortfall name loads count
-  add_pads [regsub -all {[^A-Za-z0-9]+} $name _] $loads $count
-}
 
+# As at global route, repair works to a slope of 1.0 ns, which buffers the long nets that weak
+# gates drive across the channels (run 8's worst routed path had an inv_1 and a buf_1 take
+# 0.9 ns each there).
+set_max_transition 1.0 [current_design]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -150,7 +72,7 @@ global_route -end_incremental -allow_congestion
 filler_placement $::env(FILL_CELLS)
 global_connect
 set_routing_layers -signal Metal1-$::env(MAX_ROUTING_LAYER)
-set route_args [list -output_drc $reports/8_1_repair_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $reports/8_1_repair_drc_$round.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 puts $summary "cells_changed $changed"
 close $summary
@@ -158,4 +80,4 @@ close $summary
 # The antenna repair runs in a session of its own (flow/route_antennas.tcl): after the
 # incremental global route above, which keeps some congestion at the channel mouths, the
 # router refuses the repaired nets' guides with DRT-0352.
-write_db $build/8_1_eco.odb
+write_db $build/$::env(REPAIR_OUT)

@@ -1,14 +1,18 @@
 set corners {slow fast}
 source flow/load.tcl
 source flow/repair.tcl
+source flow/trunk_plan.tcl
 
-# SHIFT-MODE HOLD ON THE ROUTED DESIGN
-# In shift mode clk_scan drives both trees and the ports count from the registers' mean
-# arrival, so some paths that the functional constraints leave asynchronous, or time from
-# another reference, have hold checks of their own. Those are repaired here on the extracted
-# wires, in a session with only the shift constraints loaded, since the port budgets of the two
-# modes cannot stand in one session. The nets of the added cells lose their wires; the
-# functional repair that follows routes them again.
+# CLOCK PADS AND SHIFT-MODE HOLD ON THE ROUTED DESIGN
+# This first session of the post-route repair brings each clock tree up to the trunk plan on
+# the extracted wires, then repairs shift-mode hold. In shift mode clk_scan drives both trees
+# and the ports count from the registers' mean arrival, so some paths that the functional
+# constraints leave asynchronous, or time from another reference, have hold checks of their
+# own. The session has only the shift constraints loaded, since the port budgets of the two
+# modes cannot stand in one session; the clock arrivals are the same in both. The pads go in
+# first, so that the hold repair sees the clock that will be signed off (run 8 repaired hold
+# before its pads and was left with -0.09 ns on the reset ports). The nets of the added cells
+# lose their wires; the functional repair that follows routes them again.
 read_db $build/8_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -30,6 +34,89 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 remove_fillers
+# TRUNK LATENCY
+# The routed clock wires run slower than the placement estimate with which the tree stage
+# padded them, so each gate, SRAM leaf, tree root and the clk_tb tree gets the pads it still
+# lacks against the plan. The shortfalls are read on the extracted wires before any edit, since
+# an edited net loses its extraction, and each pad counts as 0.115 ns, the routed delay of run
+# 8's pads.
+proc register_pins_below {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL"} {
+      set found [concat $found [register_pins_below [$output getNet]]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found [pin_name $iterm]
+    }
+  }
+  return $found
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set pad_cell sg13g2_buf_2
+set routed_pad_delay 0.115
+set shortfalls {}
+# An ungated tap shares the pads that go in front of its gate, so those count against it.
+proc plan_pads {name measured loads target {shared 0}} {
+  global shortfalls routed_pad_delay
+  set latency [arrival $measured]
+  set count [expr {max(0, int(floor(($target - $latency) / $routed_pad_delay + 0.5)) - $shared)}]
+  puts [format "routed %s %.3f ns, target %.2f ns, %d pads" $name $latency $target $count]
+  lappend shortfalls [list $name $loads $count]
+  return $count
+}
+dict for {gate target} $gate_targets {
+  set clock_pin [[$block findInst $gate.u_cell] findITerm CLK]
+  set shared [plan_pads ${gate}_routed [list [pin_name $clock_pin]] [loads_of [$clock_pin getNet]] $target]
+  set region [string range $gate 7 end]
+  set roots [list [$block findInst clock_ungated_$region]]
+  set bands {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_band_${region}_* [$inst getName]]} {
+      lappend bands $inst
+    }
+  }
+  if {[llength $bands]} {
+    lappend roots {*}$bands
+  } else {
+    lappend roots [$block findInst clock_gated_$region]
+  }
+  foreach root $roots {
+    plan_pads [$root getName]_routed [register_pins_below [[$root findITerm X] getNet]] [list [$root findITerm A]] \
+      $register_target $shared
+  }
+}
+dict for {macro target} $sram_targets {
+  set clock_pin [[$block findInst [string map {[ \\[ ] \\]} $macro]] findITerm A_CLK]
+  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+  plan_pads [$leaf getName]_routed [list [pin_name $clock_pin]] [list [$leaf findITerm A]] $target
+}
+set tb_net [[$block findBTerm clk_tb] getNet]
+plan_pads clk_tb_routed [register_pins_below $tb_net] [loads_of $tb_net] $register_target
+
+set pad_count [dict create]
+foreach shortfall $shortfalls {
+  lassign $shortfall name loads count
+  add_pads [regsub -all {[^A-Za-z0-9]+} $name _] $loads $count
+}
+
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts $summary [format "after repair, changed nets unextracted: hold %.3f ns at slow, %.3f ns at fast" \
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]] \

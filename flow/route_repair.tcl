@@ -30,6 +30,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 remove_fillers
+# Registers and latches keep their size, since no other flop or latch may be chosen, and clock
+# buffers are left alone. In run 8's routed repair an upsized SD walker flop was legalized
+# 224 um away, across offer way 1, and its D net came back with 0.61 pF and a 9 ns slope. For
+# the same reason the cells that the repair adds or resizes move at most 60 um along a row and
+# 20 um across rows. (A dont_touch on the registers instead stopped hold repair at their pins
+# with RSZ-3009.)
+set_dont_use [get_lib_cells {*/sg13g2_sdf* */sg13g2_df* */sg13g2_dl*}]
+set_dont_touch [get_cells {clkbuf_* clock_*}]
 # Buffer chains that the global-route repair left go first, before the incremental route, and
 # their nets are routed again; the repair below then works on those paths as well.
 destroy_wires_at [remove_buffer_chains 3]
@@ -58,10 +66,23 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# Where a new cell finds no site that near (two hold buffers in run 8), the bound widens once.
+if {[catch {detailed_placement -max_displacement {60 20}} message]} {
+  puts "legalizing within 60 x 20 um failed ($message); again within 200 x 40 um"
+  detailed_placement -max_displacement {200 40}
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set largest 0.0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    lassign [lindex [dict get $before [$inst getName]] 1] x y
+    lassign [$inst getLocation] new_x new_y
+    set largest [expr {max($largest, (abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron]))}]
+  }
+}
+puts $summary [format "largest move of a cell %.1f um" $largest]
 
 # Nets of added, resized or moved cells lose their wires and are routed again.
 set changed [destroy_changed_wires $before]

@@ -117,6 +117,14 @@ foreach shortfall $shortfalls {
   add_pads [regsub -all {[^A-Za-z0-9]+} $name _] $loads $count
 }
 
+# Registers and latches keep their size, since no other flop or latch may be chosen, and clock
+# buffers are left alone. In run 8's routed repair an upsized SD walker flop was legalized
+# 224 um away, across offer way 1, and its D net came back with 0.61 pF and a 9 ns slope. For
+# the same reason the cells that the repair adds or resizes move at most 60 um along a row and
+# 20 um across rows. (A dont_touch on the registers instead stopped hold repair at their pins
+# with RSZ-3009.)
+set_dont_use [get_lib_cells {*/sg13g2_sdf* */sg13g2_df* */sg13g2_dl*}]
+set_dont_touch [get_cells {clkbuf_* clock_*}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts $summary [format "after repair, changed nets unextracted: hold %.3f ns at slow, %.3f ns at fast" \
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]] \
@@ -132,10 +140,23 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# Where a new cell finds no site that near (two hold buffers in run 8), the bound widens once.
+if {[catch {detailed_placement -max_displacement {60 20}} message]} {
+  puts "legalizing within 60 x 20 um failed ($message); again within 200 x 40 um"
+  detailed_placement -max_displacement {200 40}
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set largest 0.0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    lassign [lindex [dict get $before [$inst getName]] 1] x y
+    lassign [$inst getLocation] new_x new_y
+    set largest [expr {max($largest, (abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron]))}]
+  }
+}
+puts $summary [format "largest move of a cell %.1f um" $largest]
 set changed [destroy_changed_wires $before]
 puts $summary "cells_changed $changed"
 close $summary

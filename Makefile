@@ -20,7 +20,7 @@ STITCH_KEY := $(call stage_key,flow/load.tcl flow/stitch.tcl,$(PLACE_KEY) $(TIEH
 CTS_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/cts.tcl flow/trunk_plan.tcl $(FUNC_SDC),$(STITCH_KEY) $(CTS_INPUT) $(FAST_LIBS) $(HOLD_MARGIN) $(SETUP_MARGIN))
 GRT_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/grt.tcl $(FUNC_SDC),$(CTS_KEY) $(LAYER_ADJUSTMENTS))
 ROUTE_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/route.tcl,$(GRT_KEY) $(FILL_CELLS))
-REPAIR_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/trunk_plan.tcl flow/extract.tcl flow/route_repair_shift.tcl flow/route_repair.tcl flow/route_antennas.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
+REPAIR_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/trunk_plan.tcl flow/extract.tcl flow/route_repair.tcl flow/route_antennas.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
 FINAL_KEY := $(call stage_key,flow/load.tcl flow/final.tcl,$(REPAIR_KEY))
 GDS_KEY := $(call stage_key,$(KLAYOUT_TECH),$(FINAL_KEY) $(CELL_GDS) $(SRAM_GDS) $(CELL_LEFS))
 VIEWS_KEY := $(call stage_key,flow/load.tcl flow/views.tcl flow/sta.tcl $(FUNC_SDC) $(SHIFT_SDC),$(FINAL_KEY) $(RCX_RULES) $(FAST_LIBS))
@@ -73,13 +73,13 @@ route: $(STAMPS)/route.$(ROUTE_KEY)
 $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/grt.$(GRT_KEY)
 	$(call run_stage,route,$(OPENROAD) -log $(LOGS)/8_route.log flow/route.tcl,$(ROUTE_KEY))
 
-# Timing is repaired once more on the extracted wires of the routed design: clock pads against
-# the trunk plan and shift-mode hold in a session with the shift constraints, then two rounds of
-# functional repair, each on a fresh extraction and each routing the changed nets again, then
-# the antenna repair in a session of its own.
+# Timing is repaired once more on the extracted wires of the routed design, in one session with
+# the functional constraints (clock pads against the trunk plan, slope, setup and hold, and
+# hold with scan_en free), which routes the changed nets again; then the antenna repair, in a
+# session of its own, which also fails on any signal net left without a wire.
 repair: $(STAMPS)/repair.$(REPAIR_KEY)
 $(STAMPS)/repair.$(REPAIR_KEY): $(STAMPS)/route.$(ROUTE_KEY)
-	$(call run_stage,repair,EXTRACT_ODB=$(BUILD)/8_route.odb EXTRACT_PREFIX=$(BUILD)/8_route $(OPENROAD) -log $(LOGS)/8_1_extract.log flow/extract.tcl && $(OPENROAD) -log $(LOGS)/8_1_repair_shift.log flow/route_repair_shift.tcl && REPAIR_ROUND=1 REPAIR_IN=8_1_shift.odb REPAIR_SPEF=8_route REPAIR_OUT=8_1_eco.odb $(OPENROAD) -log $(LOGS)/8_1_repair_1.log flow/route_repair.tcl && EXTRACT_ODB=$(BUILD)/8_1_eco.odb EXTRACT_PREFIX=$(BUILD)/8_1_eco $(OPENROAD) -log $(LOGS)/8_1_extract_2.log flow/extract.tcl && REPAIR_ROUND=2 REPAIR_IN=8_1_eco.odb REPAIR_SPEF=8_1_eco REPAIR_OUT=8_2_eco.odb $(OPENROAD) -log $(LOGS)/8_1_repair_2.log flow/route_repair.tcl && ANTENNA_IN=8_2_eco.odb ANTENNA_DRC=8_1_repair_drc_2.rpt $(OPENROAD) -log $(LOGS)/8_1_antennas.log flow/route_antennas.tcl,$(REPAIR_KEY))
+	$(call run_stage,repair,EXTRACT_ODB=$(BUILD)/8_route.odb EXTRACT_PREFIX=$(BUILD)/8_route $(OPENROAD) -log $(LOGS)/8_1_extract.log flow/extract.tcl && REPAIR_ROUND=1 REPAIR_IN=8_route.odb REPAIR_SPEF=8_route REPAIR_OUT=8_1_eco.odb $(OPENROAD) -log $(LOGS)/8_1_repair_1.log flow/route_repair.tcl && ANTENNA_IN=8_1_eco.odb ANTENNA_DRC=8_1_repair_drc_1.rpt $(OPENROAD) -log $(LOGS)/8_1_antennas.log flow/route_antennas.tcl,$(REPAIR_KEY))
 
 final: $(STAMPS)/final.$(FINAL_KEY)
 $(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/repair.$(REPAIR_KEY)
@@ -148,7 +148,7 @@ clock-checks-bad: views
 signoff: gds views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) clock-checks clock-checks-bad scan-sim-final xcheck || status=1; \
+	$(MAKE) -k clock-checks clock-checks-bad scan-sim-final xcheck || status=1; \
 	exit $$status
 
 # The scan flush on the final netlist, and on a copy with one chain broken, which must fail.

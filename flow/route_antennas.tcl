@@ -30,9 +30,24 @@ foreach line [split [read $drc] "\n"] {
   }
 }
 close $drc
+# Every signal net with more than one pin must have a wire: a net that the repair changed
+# outside the incremental route is never routed again, and sign-off then finds it open.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
 set summary [open $reports/8_1_repair_route.txt w]
 puts $summary "router_violations $violations"
 puts $summary "antenna_nets $antenna_nets"
+puts $summary "unrouted_nets [llength $unrouted] [lrange $unrouted 0 9]"
 close $summary
+if {[llength $unrouted]} {
+  error "[llength $unrouted] signal nets have no wire: [lrange $unrouted 0 9]"
+}
 
 write_db $build/8_1_repair.odb

@@ -1,6 +1,7 @@
 set corners {slow fast}
 source flow/load.tcl
 source flow/repair.tcl
+source flow/trunk_plan.tcl
 
 set round $::env(REPAIR_ROUND)
 read_db $build/$::env(REPAIR_IN)
@@ -23,6 +24,83 @@ puts $summary [format "routed: setup %.3f ns at slow, hold %.3f ns at fast, setu
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] [sta::total_negative_slack -max]]
 
+# TRUNK LATENCY
+# The routed clock wires run slower than the placement estimate with which the tree stage
+# padded them, so each gate, SRAM leaf, tree root and the clk_tb tree gets the pads it still
+# lacks against the plan. The shortfalls are read on the extracted wires before any edit, since
+# an edited net loses its extraction, and each pad counts as 0.115 ns, the routed delay of run
+# 8's pads.
+proc register_pins_below {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL"} {
+      set found [concat $found [register_pins_below [$output getNet]]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found [pin_name $iterm]
+    }
+  }
+  return $found
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set pad_cell sg13g2_buf_2
+set routed_pad_delay 0.115
+set shortfalls {}
+# An ungated tap shares the pads that go in front of its gate, so those count against it.
+proc plan_pads {name measured loads target {shared 0}} {
+  global shortfalls routed_pad_delay
+  set latency [arrival $measured]
+  set count [expr {max(0, int(floor(($target - $latency) / $routed_pad_delay + 0.5)) - $shared)}]
+  puts [format "routed %s %.3f ns, target %.2f ns, %d pads" $name $latency $target $count]
+  lappend shortfalls [list $name $loads $count]
+  return $count
+}
+dict for {gate target} $gate_targets {
+  set clock_pin [[$block findInst $gate.u_cell] findITerm CLK]
+  set shared [plan_pads ${gate}_routed [list [pin_name $clock_pin]] [loads_of [$clock_pin getNet]] $target]
+  set region [string range $gate 7 end]
+  set roots [list [$block findInst clock_ungated_$region]]
+  set bands {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_band_${region}_* [$inst getName]]} {
+      lappend bands $inst
+    }
+  }
+  if {[llength $bands]} {
+    lappend roots {*}$bands
+  } else {
+    lappend roots [$block findInst clock_gated_$region]
+  }
+  foreach root $roots {
+    plan_pads [$root getName]_routed [register_pins_below [[$root findITerm X] getNet]] [list [$root findITerm A]] \
+      $register_target $shared
+  }
+}
+dict for {macro target} $sram_targets {
+  set clock_pin [[$block findInst [string map {[ \\[ ] \\]} $macro]] findITerm A_CLK]
+  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+  plan_pads [$leaf getName]_routed [list [pin_name $clock_pin]] [list [$leaf findITerm A]] $target
+}
+set tb_net [[$block findBTerm clk_tb] getNet]
+plan_pads clk_tb_routed [register_pins_below $tb_net] [loads_of $tb_net] $register_target
+
 # REPAIR
 # Every cell is kept where it is unless the repair resizes it or adds it.
 set before [dict create]
@@ -30,6 +108,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 remove_fillers
+# Buffer chains are removed at global route only: here remove_buffers would stop the incremental
+# route (GRT-0703), and a net changed before the incremental route starts is not routed again
+# (run 9 was left with 106 open nets that way).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+global_route -start_incremental -allow_congestion
+set pad_count [dict create]
+foreach shortfall $shortfalls {
+  lassign $shortfall name loads count
+  add_pads [regsub -all {[^A-Za-z0-9]+} $name _] $loads $count
+}
 # Registers and latches keep their size, since no other flop or latch may be chosen, and clock
 # buffers are left alone. In run 8's routed repair an upsized SD walker flop was legalized
 # 224 um away, across offer way 1, and its D net came back with 0.61 pF and a 9 ns slope. For
@@ -38,16 +126,9 @@ remove_fillers
 # with RSZ-3009.)
 set_dont_use [get_lib_cells {*/sg13g2_sdf* */sg13g2_df* */sg13g2_dl*}]
 set_dont_touch [get_cells {clkbuf_* clock_*}]
-# Buffer chains that the global-route repair left go first, before the incremental route, and
-# their nets are routed again; the repair below then works on those paths as well.
-destroy_wires_at [remove_buffer_chains 3]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
-global_route -start_incremental -allow_congestion
 
-# As at global route, repair works to a slope of 1.0 ns, which buffers the long nets that weak
-# gates drive across the channels (run 8's worst routed path had an inv_1 and a buf_1 take
-# 0.9 ns each there).
-set_max_transition 1.0 [current_design]
+# The library's slope limits hold here: a 1.0 ns limit, as at global route, changed 942 cells
+# in run 9's first trial and its reroute came back 4.5 ns worse.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -86,3 +86,36 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - 0 router markers
      - 59.7%
      - ``06_first_routed_signoff.rst``
+   * - 7
+     - as run 5
+     - detailed route, repair trial
+     - 37,209
+     - -0.982 routed; -0.788 after the repair trial
+     - -98.7; -31.6
+     - -0.162; +0.016 after
+     - 0
+     - 0 router markers
+     - 59.8%
+     - ``07_clk_tb_padding_and_routed_repair.rst``
+   * - 8
+     - as run 5
+     - detailed route, four repair trials
+     - 37,209
+     - -0.722 at global route
+     - -1.27
+     - +0.045 (fast)
+     - 0
+     - 0 router markers
+     - 59%
+     - ``08_banded_trees.rst``
+   * - 9
+     - as run 5
+     - make signoff from a clean checkout
+     - 37,286 (sign-off's count)
+     - -2.603 (sign-off)
+     - -314.4
+     - +0.099 (fast)
+     - 0
+     - DRC clean; 106 open nets
+     - 
+     - ``09_first_clean_checkout_signoff.rst``

@@ -16,14 +16,15 @@ and the run records in [runs/](runs/runs.rst).
 
 ## Status
 
-The bench, coverage and mutant figures below come from the commit that carries this README. The flow
-figures of runs 5 and 6 come from the RTL of commit e876ebb, which is the frozen RTL, and the flow scripts of
-the commit that carries this README; run 4 and earlier used older RTL. Each row names its run, and [runs/](runs/runs.rst) has the records.
+The bench, coverage and mutant figures below come from the commit that carries this README. Flow
+figures name their run; runs 5 to 9 use the frozen RTL of commit e876ebb. Run 9 is the first
+`make signoff` from a clean checkout (flow of commit 905d0df); the flow was changed after it, in
+commit 300f3d8, and that flow has passed CI but has not yet been run to layout.
 
-**Not signed off.** The first whole sign-off run on the routed database (run 6) fails on setup and hold
-slack, on slew, load and fanout, and on port skew in shift mode; every such item stands in
-signoff/pending with its figure. The RTL is frozen as it stands in commit e876ebb (see doc/plan.rst,
-Outline at RTL freeze).
+**Not signed off.** Run 9 ends in SIGNOFF FAIL: setup -2.603 ns in func at the slow corner, slew and
+load misses, and 106 nets that the post-route repair left unrouted, which also fail grid, routing,
+LVS and parasitics. Every such item stands in signoff/pending with its figure. The RTL is frozen as
+it stands in commit e876ebb (see doc/plan.rst, Outline at RTL freeze).
 
 Closed:
 
@@ -32,25 +33,30 @@ Closed:
 - Full RTL at full size (ten SRAMs, 1,024 pinhole rows, 512 offer rows, 4 KB SD buffer, STASH_DEPTH 4).
 - Testbench: eleven runs pass on the RTL and on the synthesized and final netlists; coverage and mutants pass
   (26 of 30 and 16 of 20 caught).
-- Flow through synthesis, scan replacement, floorplan, power grid, placement, scan stitching (eight chains, one
-  lockup latch), clock trunk and trees, global route and detailed route, GDS.
-- In the sign-off run on the routed database: equivalence with the synthesized netlist and with the RTL,
-  structure, crossings, placement, macros, grid, routing (no marker, open or short), antennas, DRC (main and
-  extra rules), LVS, power and static IR drop (0.11% per rail, fed only where the chip's TopMetal2 straps cross).
-- Scan shift simulation through all eight chains passes on the routed netlist, and the four-state simulation
+- Flow through synthesis, scan, floorplan, grid, placement, stitching (eight chains, one lockup latch),
+  clock trunk with band trees below the six gates, global route, detailed route, post-route repair,
+  GDS and hand-off views (LEF, Liberty and SPEF per corner, each corner in its own session).
+- All hold checks pass in both modes at every corner in run 9 (worst +0.099 ns at the fast corner); the
+  shift-mode port skew passes since the clk_tb tree is padded to the register target (run 9).
+- Register skew 0.552 ns (limit 0.6) and gate share 91.8% behind 6 gates in run 9, read on a database
+  with open clock pad nets (see Open).
+- In the sign-off runs: equivalence with the synthesized netlist and with the RTL, structure, crossings,
+  antennas, DRC (runs 6 and 9), power (70.0 mW, run 9) and IR drop (0.11% per rail, run 6).
+- Scan flush through all eight chains passes on the routed netlist of run 6, and the four-state simulation
   on the synthesized netlist; each fails on a damaged copy.
 
 Open:
 
-- Setup -0.895 ns in func at the slow corner, hold -0.057 ns in func at the fast corner, and hold -1.559 ns in
-  shift on the time-base crossing (run 6). A repair stage on extracted wires is the next flow stage.
-- 27 slew, 39 capacitance and 2 fanout misses (run 6), and port skew 2.10 ns in shift mode on the tb_seconds
-  port registers against 1.2 ns.
-- On the routed database the own clock scripts find insertion delay 3.190 ns (limit 3.0), register skew
-  0.864 ns (limit 0.6), and three gates 157 to 234 ps late against the trunk plan (tolerance 150 ps); the gate
-  share passes at 91.8%.
-- Hand-off views (LEF, Liberty per corner, SPEF) were not built from the run 6 database, runs/signoff.csv
-  is not recorded, and `make signoff` has not yet been run from a clean checkout.
+- Setup -2.603 ns in func at the slow corner, 149 endpoints, TNS -314 ns (run 9); the post-route repair
+  on extracted wires gains little and its rerouted nets can come back slower (runs 7 to 9).
+- 106 open nets in run 9 (grid, routing, LVS, parasitics fail), from the repair's shift-mode session; the
+  flow of commit 300f3d8 drops that session and fails its stage on any unrouted net, untested to layout.
+  The reset ports' shift-mode removal checks (-0.06 to -0.09 ns in run 8's trials) may return with it.
+- 33 slew and 46 capacitance misses, and 5 ports without a buffer (run 9).
+- Insertion delay 3.108 ns (limit 3.0) and sd and offer gates 197 and 167 ps after the trunk plan
+  (run 9, read with open clock nets).
+- runs/signoff.csv is not committed; the scan flush on the final netlist and the four-state simulation did
+  not run in run 9, since make stopped after the clock scripts failed (now `make -k`).
 - The design is 37,209 logic cells against the planned 31,000 at the smallest stash depth (runs 2, 3 and 5).
 - The locked planned size of 62,000 cells is twice the requirements' estimate of 31,000 (signoff/pending,
   row `limits-cells`).
@@ -78,7 +84,9 @@ Open:
 | Router markers, opens, shorts | none | none | run 6 |
 | Setup, routed (slow, func) / hold (fast, func) | 0 ns | -0.895 ns (TNS -21.0) / -0.057 ns | run 6 |
 | DRC (main and extra rules, macros as black boxes) | no marker | none | run 6 |
-| Sign-off | SIGNOFF PASS | not signed off (run 6) | |
+| Setup, routed (slow, func) / hold (fast) | 0 ns | -2.603 ns (TNS -314) / +0.099 ns, sign-off | run 9 |
+| clk_core insertion / skew, routed | 3.0 / 0.6 ns | 3.108 / 0.552 ns (open clock nets) | run 9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | run 9 |
 
 ## Building and testing
 

@@ -8,6 +8,19 @@ check_placement -verbose
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
+# Every supply pin of every cell is on a supply net: global_connect skips cells marked
+# dont_touch without an error (run 10 left 40 clock pads so).
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $floating]} {
+  error "[llength $floating] supply pins on no net: [lrange $floating 0 9]"
+}
 
 # DATABASE, LAYOUT AND NETLIST
 write_db $build/final.odb

@@ -74,8 +74,24 @@ proc plan_pads {name measured loads target {shared 0}} {
 }
 dict for {gate target} $gate_targets {
   set clock_pin [[$block findInst $gate.u_cell] findITerm CLK]
-  set shared [plan_pads ${gate}_routed [list [pin_name $clock_pin]] [loads_of [$clock_pin getNet]] $target]
   set region [string range $gate 7 end]
+  # A gate's pads go in front of the gate and of its region's ungated tap, where that hangs on
+  # the same net, as at the tree stage, and never in front of another region's branch: in run
+  # 10 a parse gate pad on the shared trunk net also delayed the stats ungated tree by 0.8 ns,
+  # which broke hold at the slow corner by 0.389 ns and the insertion limit.
+  set gate_loads [list $clock_pin]
+  set tap_shares 0
+  foreach iterm [loads_of [$clock_pin getNet]] {
+    set name [[$iterm getInst] getName]
+    if {$name eq "clock_ungated_$region" || [string match clock_pad_clock_ungated_${region}_* $name]} {
+      lappend gate_loads $iterm
+      set tap_shares 1
+    }
+  }
+  set shared [plan_pads ${gate}_routed [list [pin_name $clock_pin]] $gate_loads $target]
+  if {!$tap_shares} {
+    set shared 0
+  }
   set roots [list [$block findInst clock_ungated_$region]]
   set bands {}
   foreach inst [$block getInsts] {
@@ -125,6 +141,9 @@ foreach shortfall $shortfalls {
 # 20 um across rows. (A dont_touch on the registers instead stopped hold repair at their pins
 # with RSZ-3009.)
 set_dont_use [get_lib_cells {*/sg13g2_sdf* */sg13g2_df* */sg13g2_dl*}]
+# The pads' supply pins are joined first: global_connect skips a cell that is marked dont_touch
+# (run 10's pads were left on no supply net, which stopped the sign-off IR analysis).
+global_connect
 set_dont_touch [get_cells {clkbuf_* clock_*}]
 
 # The library's slope limits hold here: a 1.0 ns limit, as at global route, changed 942 cells

@@ -2,6 +2,7 @@ set corners {slow fast}
 source flow/load.tcl
 source flow/repair.tcl
 source flow/trunk_plan.tcl
+source flow/ports.tcl
 
 set round $::env(REPAIR_ROUND)
 read_db $build/$::env(REPAIR_IN)
@@ -134,6 +135,44 @@ foreach shortfall $shortfalls {
   lassign $shortfall name loads count
   add_pads [regsub -all {[^A-Za-z0-9]+} $name _] $loads $count
 }
+
+# RESET SYNCHRONIZERS IN SHIFT
+# In shift mode the reset ports are timed against the mean clock arrival, and their synchronizer
+# flops, clocked later than the mean, miss the removal check (run 10: -0.085 ns at the slow and
+# -0.078 ns at the fast corner in shift). The functional constraints set those paths aside for
+# hold, so the repair below cannot see them: each port's synchronizer pins get one delay cell,
+# which the functional bound of 8 ns from the reset ports easily allows.
+foreach port {rst_core_n rst_tb_n} {
+  if {[$block findInst reset_delay_$port] ne "NULL"} {
+    continue
+  }
+  set net [[$block findBTerm $port] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[lindex $loads 0] getInst] findITerm X]
+    set net [$net getNet]
+  }
+  set sync_pins {}
+  foreach iterm [$net getITerms] {
+    if {[string match u_reset_*.stage*_q_reg [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "RESET_B"} {
+      lappend sync_pins $iterm
+    }
+  }
+  if {[llength $sync_pins] != 2} {
+    error "$port reaches [llength $sync_pins] synchronizer reset pins, not 2"
+  }
+  lassign [location [[lindex $sync_pins 0] getInst]] x y
+  set delay_name reset_delay_$port
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [$net getName]] \
+    -load_pins [lmap iterm $sync_pins {get_pins [pin_name $iterm]}] -location [list [expr {$x - 5}] $y] \
+    -buffer_name $delay_name -net_name ${delay_name}_net
+  set delay [[[[lindex $sync_pins 0] getNet] getFirstOutput] getInst]
+  $delay rename $delay_name
+  puts "$port: $delay_name in front of [llength $sync_pins] synchronizer reset pins"
+}
+# Ports that the stitching or an earlier repair left meeting logic get their buffer here.
+buffer_lone_ports
+
 # Registers and latches keep their size, since no other flop or latch may be chosen, and clock
 # buffers are left alone. In run 8's routed repair an upsized SD walker flop was legalized
 # 224 um away, across offer way 1, and its D net came back with 0.61 pF and a 9 ns slope. For

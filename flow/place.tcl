@@ -21,7 +21,7 @@ foreach tie [list $::env(TIEHI_CELL) $::env(TIELO_CELL)] {
 
 # PORT BUFFERS
 # Each switching port gets a buffer of its own where it meets logic (flow/ports.tcl). The scan
-# data inputs are still open here; the routed repair applies the same rule to them.
+# data inputs meet nothing yet and are left for the routed repair, which applies the same rule.
 source flow/ports.tcl
 buffer_lone_ports
 

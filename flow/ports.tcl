@@ -8,6 +8,8 @@
 # ports get their trees, and scan_en, held constant in both modes, gets its tree from the
 # repairs. The buffers are marked dont_touch once their supply pins are joined (global_connect
 # skips a cell that is marked so), which keeps the later repairs from taking them out again.
+# In run 11's first start the scan inputs, still without loads at placement, got buffers that
+# the stitching then bypassed; a port without loads is now left for later.
 proc port_needs_buffer {bterm clock_ports} {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports
@@ -19,6 +21,10 @@ proc port_needs_buffer {bterm clock_ports} {
     if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
       lappend pins $iterm
     }
+  }
+  # A port that meets nothing yet (the scan inputs before stitching) waits for its loads.
+  if {[llength $pins] == 0} {
+    return 0
   }
   if {[llength $pins] != 1} {
     return 1

@@ -179,7 +179,9 @@ buffer_lone_ports
 # the same reason the cells that the repair adds or resizes move at most 60 um along a row and
 # 20 um across rows. (A dont_touch on the registers instead stopped hold repair at their pins
 # with RSZ-3009.)
-set_dont_use [get_lib_cells {*/sg13g2_sdf* */sg13g2_df* */sg13g2_dl*}]
+# (The latch pattern names sg13g2_dlh* and sg13g2_dll*: until run 11, sg13g2_dl* also barred the
+# delay cells sg13g2_dlygate*, and the hold repair used plain buffers.)
+set_dont_use [get_lib_cells {*/sg13g2_sdf* */sg13g2_df* */sg13g2_dlh* */sg13g2_dll*}]
 # The pads' supply pins are joined first: global_connect skips a cell that is marked dont_touch
 # (run 10's pads were left on no supply net, which stopped the sign-off IR analysis).
 global_connect
@@ -187,7 +189,12 @@ set_dont_touch [get_cells {clkbuf_* clock_*}]
 
 # The library's slope limits hold here: a 1.0 ns limit, as at global route, changed 942 cells
 # in run 9's first trial and its reroute came back 4.5 ns worse.
+# The scan enable is constant in both modes, and repair leaves a constant net alone, so its tree
+# is repaired with the port left free, as at placement (run 10's sign-off found its flops' SCE
+# pins at a 2.6 ns slope).
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_shift_hold $::env(HOLD_MARGIN)

@@ -822,6 +822,19 @@ Each timing exception has a written reason beside it:
   pair, because their assertion is asynchronous by design and their release
   is timed from the synchronizer outputs.
 
+The ``shift`` constraints carry no such exception: there the reset ports are
+timed like any other port, and their synchronizer flops, clocked later than the
+mean arrival, missed the removal check by up to 0.085 ns (run 10). The routed
+repair, which runs under the ``func`` constraints and so cannot see those
+paths, puts one ``sg13g2_dlygate4sd3_1`` in front of each synchronizer's reset
+pins; the 8.0 ns bound from the reset ports leaves room for it.
+
+Every port that switches has a buffer of its own: a port whose net meets
+anything but one buffer, one delay cell or one register's ``D`` or ``Q`` gets
+an ``sg13g2_buf_2`` at its pin, at placement and again after stitching, in the
+routed repair (the scan inputs). ``scan_en`` is constant in both modes and the
+clock ports get their trees.
+
 No clock group and no other false path is declared. After the clock tree is
 built, the constraints are read again so that the port budgets refer to the
 propagated mean arrival.

@@ -5,13 +5,16 @@ source flow/repair.tcl
 # of its own, then the router's marker count of the last detailed route. In run 8 one net kept
 # a ratio of 219 against 200 on Metal2 through three rounds at a margin of 10%, since the global
 # router's own check passed it each time; each round here plans with a wider margin.
+# ANTENNA_TAG names the repair round, whose detailed route wrote the marker report that the
+# count below reads where no antenna round routes again.
+set tag $::env(ANTENNA_TAG)
 read_db $build/$::env(ANTENNA_IN)
 set block [ord::get_db_block]
 set_routing_layers -signal Metal1-$::env(MAX_ROUTING_LAYER)
-set drc_report $reports/$::env(ANTENNA_DRC)
+set drc_report $reports/8_1_repair_drc_$tag.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 foreach margin {10 30 50} round {1 2 3} {
-  if {![check_antennas -report_file $reports/8_1_repair_antennas_$round.txt]} {
+  if {![check_antennas -report_file $reports/8_${tag}_repair_antennas_$round.txt]} {
     break
   }
   remove_fillers
@@ -20,7 +23,7 @@ foreach margin {10 30 50} round {1 2 3} {
   global_connect
   detailed_route {*}$route_args
 }
-set antenna_nets [check_antennas -report_file $reports/8_1_repair_antennas.txt]
+set antenna_nets [check_antennas -report_file $reports/8_${tag}_repair_antennas.txt]
 
 set violations 0
 set drc [open $drc_report]
@@ -41,7 +44,7 @@ foreach net [$block getNets] {
     lappend unrouted [$net getName]
   }
 }
-set summary [open $reports/8_1_repair_route.txt w]
+set summary [open $reports/8_${tag}_repair_route.txt w]
 puts $summary "router_violations $violations"
 puts $summary "antenna_nets $antenna_nets"
 puts $summary "unrouted_nets [llength $unrouted] [lrange $unrouted 0 9]"
@@ -50,4 +53,4 @@ if {[llength $unrouted]} {
   error "[llength $unrouted] signal nets have no wire: [lrange $unrouted 0 9]"
 }
 
-write_db $build/8_1_repair.odb
+write_db $build/$::env(ANTENNA_OUT)

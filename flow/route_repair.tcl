@@ -182,13 +182,22 @@ buffer_lone_ports
 # (The latch pattern names sg13g2_dlh* and sg13g2_dll*: until run 11, sg13g2_dl* also barred the
 # delay cells sg13g2_dlygate*, and the hold repair used plain buffers.)
 set_dont_use [get_lib_cells {*/sg13g2_sdf* */sg13g2_df* */sg13g2_dlh* */sg13g2_dll*}]
+# A cell that the repair adds is judged on a wire-load model until the next extraction, which
+# knows nothing of the routed wire: the fanout buffers that run 10's trial added as
+# sg13g2_buf_1 took 0.49 to 0.66 ns each once routed, on the worst path. The smallest buffer is
+# therefore left out here.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
 # The pads' supply pins are joined first: global_connect skips a cell that is marked dont_touch
 # (run 10's pads were left on no supply net, which stopped the sign-off IR analysis).
 global_connect
 set_dont_touch [get_cells {clkbuf_* clock_*}]
 
-# The library's slope limits hold here: a 1.0 ns limit, as at global route, changed 942 cells
-# in run 9's first trial and its reroute came back 4.5 ns worse.
+# Slopes are held to 1.5 ns here, which buffers the small gates that drive long routed wires
+# (an sg13g2_nand4_1 at a 1.8 ns slope on run 10's worst path; the kit has no larger nand4). In
+# a second round on run 10's trial route, 1.5 ns took setup from -0.738 to -0.507 ns against the
+# library's limits alone. A 1.0 ns limit, as at global route, changed 942 cells in run 9's first
+# trial, and its reroute came back 4.5 ns worse.
+set_max_transition 1.5 [current_design]
 # The scan enable is constant in both modes, and repair leaves a constant net alone, so its tree
 # is repaired with the port left free, as at placement (run 10's sign-off found its flops' SCE
 # pins at a 2.6 ns slope).
@@ -196,6 +205,13 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+# Hold repair may need a buffer on a port's own net, in front of the port's buffer, and stops
+# with RSZ-3009 where that buffer is dont_touch (a scan input of run 10, in a trial of this
+# stage). A hold buffer there keeps the port on a buffer, so the mark is taken off.
+set port_buffers [get_cells -quiet port_buffer_*]
+if {[llength $port_buffers]} {
+  unset_dont_touch $port_buffers
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_shift_hold $::env(HOLD_MARGIN)
 puts $summary [format "after repair, changed nets unextracted: setup %.3f ns at slow, hold %.3f ns at fast" \

@@ -119,3 +119,14 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - DRC clean; 106 open nets
      - 
      - ``09_first_clean_checkout_signoff.rst``
+   * - 10
+     - as run 5
+     - make signoff from a clean checkout, one repair session
+     - 37,286 (sign-off's count)
+     - -0.603 (sign-off); -0.783 own extraction
+     - -6.6 (sign-off)
+     - -0.337 (sign-off, slow, func; pad on the trunk)
+     - 0
+     - DRC clean; 0 open nets, 0 router markers
+     - 54.0% (sign-off's utilization check)
+     - ``10_single_session_repair.rst``

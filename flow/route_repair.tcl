@@ -130,6 +130,13 @@ remove_fillers
 # (run 9 was left with 106 open nets that way).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 global_route -start_incremental -allow_congestion
+# The clock cells keep the dont_touch mark of an earlier round in the database, and a pad in
+# front of a marked load stops insert_buffer with RSZ-3006 (run 11's second round), so the mark
+# is taken off for the pads and set again below.
+set clock_cells [get_cells -quiet {clkbuf_* clock_*}]
+if {[llength $clock_cells]} {
+  unset_dont_touch $clock_cells
+}
 set pad_count [dict create]
 foreach shortfall $shortfalls {
   lassign $shortfall name loads count
@@ -170,8 +177,13 @@ foreach port {rst_core_n rst_tb_n} {
   $delay rename $delay_name
   puts "$port: $delay_name in front of [llength $sync_pins] synchronizer reset pins"
 }
-# Ports that the stitching or an earlier repair left meeting logic get their buffer here.
+# Ports that the stitching or an earlier repair left meeting logic get their buffer here, and
+# every port buffer, from earlier rounds too, is kept from the setup repair.
 buffer_lone_ports
+set port_buffers [get_cells -quiet port_buffer_*]
+if {[llength $port_buffers]} {
+  set_dont_touch $port_buffers
+}
 
 # Registers and latches keep their size, since no other flop or latch may be chosen, and clock
 # buffers are left alone. In run 8's routed repair an upsized SD walker flop was legalized

@@ -73,16 +73,17 @@ route: $(STAMPS)/route.$(ROUTE_KEY)
 $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/grt.$(GRT_KEY)
 	$(call run_stage,route,$(OPENROAD) -log $(LOGS)/8_route.log flow/route.tcl,$(ROUTE_KEY))
 
-# Timing is repaired twice more on the extracted wires of the routed design, each round in one
+# Timing is repaired three times more on the extracted wires of the routed design, each round in one
 # session with the functional constraints (clock pads against the trunk plan, port buffers, the
 # reset synchronizers' delay cells, slope, setup and hold, and hold with scan_en free), which
 # routes the changed nets again; then the antenna repair, in a session of its own, which also
-# fails on any signal net left without a wire. The second round starts from the first round's
-# extraction (run 10's trial: -0.838 ns after the first round).
+# fails on any signal net left without a wire. Each round starts from the last one's extraction.
+# Run 11 (two rounds) ended at -0.244 ns in the flow's own extraction and -0.076 ns at sign-off; a
+# third round on its database gave -0.099 ns and +0.085 ns at sign-off's slack check.
 repair_round = EXTRACT_ODB=$(BUILD)/$(2).odb EXTRACT_PREFIX=$(BUILD)/$(2) $(OPENROAD) -log $(LOGS)/8_$(1)_extract.log flow/extract.tcl && REPAIR_ROUND=$(1) REPAIR_IN=$(2).odb REPAIR_SPEF=$(2) REPAIR_OUT=8_$(1)_eco.odb $(OPENROAD) -log $(LOGS)/8_$(1)_repair.log flow/route_repair.tcl && ANTENNA_IN=8_$(1)_eco.odb ANTENNA_TAG=$(1) ANTENNA_OUT=$(3).odb $(OPENROAD) -log $(LOGS)/8_$(1)_antennas.log flow/route_antennas.tcl
 repair: $(STAMPS)/repair.$(REPAIR_KEY)
 $(STAMPS)/repair.$(REPAIR_KEY): $(STAMPS)/route.$(ROUTE_KEY)
-	$(call run_stage,repair,$(call repair_round,1,8_route,8_1_round) && $(call repair_round,2,8_1_round,8_1_repair),$(REPAIR_KEY))
+	$(call run_stage,repair,$(call repair_round,1,8_route,8_1_round) && $(call repair_round,2,8_1_round,8_2_round) && $(call repair_round,3,8_2_round,8_1_repair),$(REPAIR_KEY))
 
 final: $(STAMPS)/final.$(FINAL_KEY)
 $(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/repair.$(REPAIR_KEY)

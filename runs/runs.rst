@@ -130,3 +130,14 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - DRC clean; 0 open nets, 0 router markers
      - 54.0% (sign-off's utilization check)
      - ``10_single_session_repair.rst``
+   * - 11
+     - as run 5
+     - make signoff from a clean checkout, port buffers, two repair rounds
+     - 37,286 (sign-off's count)
+     - -0.076 (sign-off, one endpoint); -0.244 own extraction
+     - -0.076 (sign-off)
+     - all hold checks pass (sign-off)
+     - 0
+     - see the record; 0 open nets, 0 router markers
+     - sign-off's utilization check passes
+     - ``11_two_round_repair.rst``

@@ -7,7 +7,7 @@ frame order, and opens pinholes for the flows that SOME/IP-SD subscribes set up.
 tables of 1,024 pinholes and 512 offers, and a 4 KB SD message buffer), six regional clock gates on a planned
 clock trunk, and eight scan chains.
 
-![Routed block, run 6](runs/routed_run6.png)
+![Routed block, run 11](runs/routed_run11.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports and behaviour) and
 [doc/plan.rst](doc/plan.rst) (architecture, floorplan, clocking). Integration notes are in
@@ -17,14 +17,16 @@ and the run records in [runs/](runs/runs.rst).
 ## Status
 
 The bench, coverage and mutant figures below come from the commit that carries this README. Flow
-figures name their run; runs 5 to 9 use the frozen RTL of commit e876ebb. Run 9 is the first
-`make signoff` from a clean checkout (flow of commit 905d0df); the flow was changed after it, in
-commit 300f3d8, and that flow has passed CI but has not yet been run to layout.
+figures name their run; runs 5 to 11 use the frozen RTL of commit e876ebb. Run 11 is a
+`make signoff` from a clean checkout whose repair stage and sign-off ran with the flow of commit
+a6e8ec2 (runs/11_two_round_repair.rst). The commit that carries this README adds a third repair
+round to the flow (tried on run 11's database only) and otherwise changes documents and records.
 
-**Not signed off.** Run 9 ends in SIGNOFF FAIL: setup -2.603 ns in func at the slow corner, slew and
-load misses, and 106 nets that the post-route repair left unrouted, which also fail grid, routing,
-LVS and parasitics. Every such item stands in signoff/pending with its figure. The RTL is frozen as
-it stands in commit e876ebb (see doc/plan.rst, Outline at RTL freeze).
+**Not signed off.** Run 11 ends in SIGNOFF FAIL: one setup endpoint misses by 0.076 ns in func at
+the slow corner, and 16 slew and 39 capacitance misses remain, nearly all on SRAM pins. The other
+fails of that verdict are pending rows that nothing failed under any more (grid, routing, LVS,
+parasitics, record), which this commit removes. Every item stands in signoff/pending with its
+figure. The RTL is frozen as it stands in commit e876ebb (see doc/plan.rst, Outline at RTL freeze).
 
 Closed:
 
@@ -33,31 +35,32 @@ Closed:
 - Full RTL at full size (ten SRAMs, 1,024 pinhole rows, 512 offer rows, 4 KB SD buffer, STASH_DEPTH 4).
 - Testbench: eleven runs pass on the RTL and on the synthesized and final netlists; coverage and mutants pass
   (26 of 30 and 16 of 20 caught).
-- Flow through synthesis, scan, floorplan, grid, placement, stitching (eight chains, one lockup latch),
-  clock trunk with band trees below the six gates, global route, detailed route, post-route repair,
-  GDS and hand-off views (LEF, Liberty and SPEF per corner, each corner in its own session).
-- All hold checks pass in both modes at every corner in run 9 (worst +0.099 ns at the fast corner); the
-  shift-mode port skew passes since the clk_tb tree is padded to the register target (run 9).
-- Register skew 0.552 ns (limit 0.6) and gate share 91.8% behind 6 gates in run 9, read on a database
-  with open clock pad nets (see Open).
-- In the sign-off runs: equivalence with the synthesized netlist and with the RTL, structure, crossings,
-  antennas, DRC (runs 6 and 9), power (70.0 mW, run 9) and IR drop (0.11% per rail, run 6).
-- Scan flush through all eight chains passes on the routed netlist of run 6, and the four-state simulation
-  on the synthesized netlist; each fails on a damaged copy.
+- Flow through synthesis, scan, floorplan, grid, placement (with a buffer at each switching port),
+  stitching (eight chains, one lockup latch), clock trunk with band trees below the six gates, global
+  route, detailed route, two post-route repair rounds on extracted wires, GDS and hand-off views
+  (LEF, Liberty and SPEF per corner, each corner in its own session).
+- Run 11, in the sign-off run: every hold, removal and output hold check in both modes at every corner;
+  clocks (port skew included); grid; IR drop (VDD 1.10 mV, VSS 1.03 mV, 0.09% each); routing (no open,
+  no router marker); LVS; parasitics; antennas; crossings; equivalence with the synthesized netlist
+  and with the RTL; structure; power; gate-level simulation; mutants.
+- DRC clean in runs 6, 9 and 10 (main and extra rules, macros as black boxes).
+- Scan flush through all eight chains passes on the final netlist of run 11 (and of run 6), and the
+  four-state simulation on the synthesized netlist; each fails on a damaged copy (run 11).
+- runs/signoff.csv holds run 11's figures, written by the sign-off command's --record.
 
 Open:
 
-- Setup -2.603 ns in func at the slow corner, 149 endpoints, TNS -314 ns (run 9); the post-route repair
-  on extracted wires gains little and its rerouted nets can come back slower (runs 7 to 9).
-- 106 open nets in run 9 (grid, routing, LVS, parasitics fail), from the repair's shift-mode session; the
-  flow of commit 300f3d8 drops that session and fails its stage on any unrouted net, untested to layout.
-  The reset ports' shift-mode removal checks (-0.06 to -0.09 ns in run 8's trials) may return with it.
-- 33 slew and 46 capacitance misses, and 5 ports without a buffer (run 9).
-- Insertion delay 3.108 ns (limit 3.0) and sd and offer gates 197 and 167 ps after the trunk plan
-  (run 9, read with open clock nets).
-- runs/signoff.csv is not committed; the scan flush on the final netlist and the four-state simulation did
-  not run in run 9, since make stopped after the clock scripts failed (now `make -k`).
-- The design is 37,209 logic cells against the planned 31,000 at the smallest stash depth (runs 2, 3 and 5).
+- Setup -0.076 ns in func at the slow corner, one endpoint (run 11, sign-off): the lookup compare path
+  into the verdict reason register. A third repair round on run 11's database gave +0.085 ns setup and
+  +0.057 ns hold in sign-off's slack check alone (not a full sign-off run); the flow runs that third
+  round since the commit that carries this README, and that flow has not yet run end to end.
+- 16 slew and 39 capacitance misses at the slow corner (run 11), nearly all SRAM pins: read outputs
+  over their 64 fF limit and address and data inputs over their 0.595 ns slope limit.
+- Own clock checks on run 11 (slow corner): insertion delay 3.001 ns against 3.0 (open), the insert
+  gate 0.159 ns after its planned latency (tolerance 0.150, open); register skew 0.426 ns, gate share
+  91.8% behind 6 gates and the other five gates pass. Each check fails on the damaged copy.
+- The design is 37,286 logic cells (sign-off's count) against the planned 31,000 at the smallest stash
+  depth (runs 2, 3 and 5).
 - The locked planned size of 62,000 cells is twice the requirements' estimate of 31,000 (signoff/pending,
   row `limits-cells`).
 
@@ -85,8 +88,14 @@ Open:
 | Setup, routed (slow, func) / hold (fast, func) | 0 ns | -0.895 ns (TNS -21.0) / -0.057 ns | run 6 |
 | DRC (main and extra rules, macros as black boxes) | no marker | none | run 6 |
 | Setup, routed (slow, func) / hold (fast) | 0 ns | -2.603 ns (TNS -314) / +0.099 ns, sign-off | run 9 |
-| clk_core insertion / skew, routed | 3.0 / 0.6 ns | 3.108 / 0.552 ns (open clock nets) | run 9 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | run 9 |
+| Setup, routed (slow, func) / every hold check | 0 ns | -0.076 ns, one endpoint (open) / all pass, sign-off | run 11 |
+| Setup after a third repair round (slow, func) / hold | 0 ns | +0.085 / +0.057 ns, sign-off's slack check alone on a trial database | run 11 trial |
+| Slew and load at the slow corner | no miss | 16 slew, 39 capacitance misses, nearly all SRAM pins (open) | run 11 |
+| Static IR drop | at most 3% per rail | VDD 1.10 mV, VSS 1.03 mV (0.09% each) | run 11 |
+| LVS, routing, grid, clocks (port skew) | pass | pass | run 11 |
+| clk_core insertion / register skew, routed | 3.0 / 0.6 ns | 3.001 ns (open) / 0.426 ns | run 11 |
+| Gate latency against the trunk plan | within 150 ps | insert +159 ps (open); lookup -24, parse +140, sd +65, offer +20, stats +8 ps | run 11 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | run 11 |
 
 ## Building and testing
 

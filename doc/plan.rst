@@ -558,7 +558,12 @@ Placement estimates of the trunk ran 0.07 to 0.21 ns faster than the routed
 wires in runs 7 and 8. The tree stage therefore pads each gate and SRAM pin to
 its target less a routed allowance of 0.10 ns, and the post-route repair adds
 a pad wherever the extracted latency is still more than half a pad short of
-its target.
+its target. A pad in front of a gate also drives the wire on to the gate's
+ungated tap: run 11 routed two such pads at 0.211 and 0.217 ns (parse and
+insert gates), where 0.115 ns had been counted, and the insert gate's pad,
+planned for a shortfall of 0.058 ns, left the gate 0.159 ns over its target
+and its ungated tap at 3.001 ns. The post-route repair therefore counts
+0.21 ns for a gate pad and 0.115 ns for any other.
 
 Under each gate come the gate cell and its driver, then one band buffer in
 each band that holds the gate's flops (the logic column west of the SRAMs, and
@@ -770,6 +775,19 @@ multiplexer (0.4 ns) and the delay cell (0.7 ns) to ``A_WEN``. It arrives at
 about 6.8 ns against a required time of about 8.9 ns (SRAM clock 2.10 early,
 plus one period, less ``A_WEN`` setup 0.85 and uncertainty), which leaves about
 2 ns.
+
+The SRAM views limit an output's load to 64 fF and an input's slope to
+0.5952 ns. The routed repair judges a net on an estimate of its wire, which
+misses the way that routes bend round the macros and their halos, and run 11
+ended with 39 SRAM outputs and 16 SRAM inputs over these limits at the slow
+corner, unchanged by a third round. In each round of the routed repair, every
+SRAM pin whose extracted net is over its limit at the slow corner therefore
+gets an ``sg13g2_buf_2`` of its own, just outside the halo in line with the
+pin: an output's buffer drives all of its loads, an input's drives that pin
+alone, and the setup repair may not take these buffers out. On run 11's route
+the first round buffered 76 pins; buffering every pin over three quarters of
+its limit (164 pins, 117 in the offer channel) congested the offer channel,
+and a net there came back with 0.48 pF.
 
 Constraints
 ===========

@@ -63,12 +63,18 @@ proc loads_of {net} {
 
 set pad_cell sg13g2_buf_2
 set routed_pad_delay 0.115
+# A pad in front of a gate drives the wire on to the gate's ungated tap as well, and is slower:
+# in run 11 one such pad took the parse gate from 0.798 to 1.009 ns and the insert gate from
+# 0.792 to 1.009 ns (0.211 and 0.217 ns), where 0.115 ns had been counted. The insert gate's pad
+# was planned for a shortfall of 0.058 ns, and it and the ungated tap behind it ended 0.159 ns
+# over the plan and at 3.001 ns, past the insertion limit.
+set routed_gate_pad_delay 0.21
 set shortfalls {}
 # An ungated tap shares the pads that go in front of its gate, so those count against it.
-proc plan_pads {name measured loads target {shared 0}} {
-  global shortfalls routed_pad_delay
+proc plan_pads {name measured loads target {shared 0} {pad_delay 0.115}} {
+  global shortfalls
   set latency [arrival $measured]
-  set count [expr {max(0, int(floor(($target - $latency) / $routed_pad_delay + 0.5)) - $shared)}]
+  set count [expr {max(0, int(floor(($target - $latency) / $pad_delay + 0.5)) - $shared)}]
   puts [format "routed %s %.3f ns, target %.2f ns, %d pads" $name $latency $target $count]
   lappend shortfalls [list $name $loads $count]
   return $count
@@ -89,7 +95,7 @@ dict for {gate target} $gate_targets {
       set tap_shares 1
     }
   }
-  set shared [plan_pads ${gate}_routed [list [pin_name $clock_pin]] $gate_loads $target]
+  set shared [plan_pads ${gate}_routed [list [pin_name $clock_pin]] $gate_loads $target 0 $routed_gate_pad_delay]
   if {!$tap_shares} {
     set shared 0
   }
@@ -107,16 +113,77 @@ dict for {gate target} $gate_targets {
   }
   foreach root $roots {
     plan_pads [$root getName]_routed [register_pins_below [[$root findITerm X] getNet]] [list [$root findITerm A]] \
-      $register_target $shared
+      $register_target $shared $routed_pad_delay
   }
 }
 dict for {macro target} $sram_targets {
   set clock_pin [[$block findInst [string map {[ \\[ ] \\]} $macro]] findITerm A_CLK]
   set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
-  plan_pads [$leaf getName]_routed [list [pin_name $clock_pin]] [list [$leaf findITerm A]] $target
+  plan_pads [$leaf getName]_routed [list [pin_name $clock_pin]] [list [$leaf findITerm A]] $target 0 $routed_pad_delay
 }
 set tb_net [[$block findBTerm clk_tb] getNet]
-plan_pads clk_tb_routed [register_pins_below $tb_net] [loads_of $tb_net] $register_target
+plan_pads clk_tb_routed [register_pins_below $tb_net] [loads_of $tb_net] $register_target 0 $routed_pad_delay
+
+# SRAM PINS
+# The repair below judges each net on an estimate of its wire, which misses the way that the
+# routes bend round the macros and their halos: run 11's sign-off found 39 SRAM data outputs
+# over their load limit and 16 SRAM inputs over their slope limit at the slow corner, and a
+# third round on run 11's database left them as they were (its repair_design found 42 load
+# misses and inserted nothing). So each SRAM pin whose extracted net at the slow corner is over
+# the SRAMs' Liberty limit (64 fF on an output, 0.5952 ns on an input) gets a buffer of its own,
+# just outside the halo in line with the pin: an output's buffer drives all of its loads, an
+# input's drives that pin alone. The figures are read here, on the extraction, before any edit.
+# A first trial on run 11's route buffered every pin over three quarters of its limit, 164
+# pins, 117 of them in the offer channel: the incremental route ended congested there, and a
+# net beside the new buffers came back with 0.48 pF and setup at -4.47 ns. Over the limit
+# itself, 76 pins got an sg13g2_buf_2 in that round, the route stayed free of congestion, setup
+# came out at -0.967 ns (run 11's first round: -0.887), and 5 SRAM pins that had been within
+# their limits were over them after the reroute, for the next round to take.
+set sram_load_limit 0.064
+set sram_slope_limit 0.5952
+set sram_share 1.0
+set sram_halo 20.0
+set slow_scene [sta::find_scene slow]
+set sram_pins {}
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "A_CLK"} {
+      continue
+    }
+    set pin [get_pins [pin_name $iterm]]
+    if {[$iterm isOutputSignal]} {
+      set figure [expr {[[get_nets -of_objects $pin] capacitance $slow_scene max] * 1e12}]
+      set limit $sram_load_limit
+    } elseif {[$iterm isInputSignal]} {
+      set figure [get_property $pin slew_max]
+      set limit $sram_slope_limit
+    } else {
+      continue
+    }
+    if {$figure <= $sram_share * $limit} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "no location for SRAM pin [pin_name $iterm]"
+    }
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    if {$y - [$box yMin] / double($dbu) < [$box yMax] / double($dbu) - $y} {
+      set y [expr {[$box yMin] / double($dbu) - $sram_halo - 2.0}]
+    } else {
+      set y [expr {[$box yMax] / double($dbu) + $sram_halo + 2.0}]
+    }
+    lappend sram_pins [list $iterm [$iterm isOutputSignal] $figure $limit $x $y]
+  }
+}
+puts "[llength $sram_pins] SRAM pins over [expr {round($sram_share * 100)}]% of their limits get a buffer"
 
 # REPAIR
 # Every cell is kept where it is unless the repair resizes it or adds it.
@@ -177,12 +244,48 @@ foreach port {rst_core_n rst_tb_n} {
   $delay rename $delay_name
   puts "$port: $delay_name in front of [llength $sync_pins] synchronizer reset pins"
 }
+# SRAM pin buffers, for the pins found above
+set sram_buffers {}
+foreach entry $sram_pins {
+  lassign $entry iterm output figure limit x y
+  set name [pin_name $iterm]
+  set buffer_name sram_buffer_${round}_[llength $sram_buffers]
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  if {$output} {
+    set load_pins [get_pins -quiet -of_objects $net -filter "direction == input"]
+  } else {
+    set load_pins $pin
+  }
+  set cell sg13g2_buf_2
+  insert_buffer -buffer_cell $cell -net $net -load_pins $load_pins -location [list $x $y] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+  # insert_buffer appends a number to the buffer's name, which is set back.
+  if {$output} {
+    set buffer [[lindex [loads_of [$iterm getNet]] 0] getInst]
+  } else {
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+  }
+  if {![string match ${buffer_name}* [$buffer getName]]} {
+    error "the buffer for $name is not where it was put ([$buffer getName])"
+  }
+  $buffer rename $buffer_name
+  lappend sram_buffers $buffer_name
+  puts [format "%s: %s %s, %.3f against a limit of %.4f" $name $buffer_name $cell $figure $limit]
+}
+
 # Ports that the stitching or an earlier repair left meeting logic get their buffer here, and
 # every port buffer, from earlier rounds too, is kept from the setup repair.
 buffer_lone_ports
 set port_buffers [get_cells -quiet port_buffer_*]
 if {[llength $port_buffers]} {
   set_dont_touch $port_buffers
+}
+# The SRAM pin buffers of every round are kept from the setup repair, which would otherwise
+# judge them on the estimate that let the misses through, and take them out.
+set kept_sram_buffers [get_cells -quiet sram_buffer_*]
+if {[llength $kept_sram_buffers]} {
+  set_dont_touch $kept_sram_buffers
 }
 
 # Registers and latches keep their size, since no other flop or latch may be chosen, and clock
@@ -223,6 +326,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 set port_buffers [get_cells -quiet port_buffer_*]
 if {[llength $port_buffers]} {
   unset_dont_touch $port_buffers
+}
+if {[llength $kept_sram_buffers]} {
+  unset_dont_touch $kept_sram_buffers
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_shift_hold $::env(HOLD_MARGIN)

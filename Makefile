@@ -21,7 +21,8 @@ CTS_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/cts.tcl flow/trun
 GRT_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/grt.tcl $(FUNC_SDC),$(CTS_KEY) $(LAYER_ADJUSTMENTS))
 ROUTE_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/route.tcl,$(GRT_KEY) $(FILL_CELLS))
 REPAIR_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/ports.tcl flow/trunk_plan.tcl flow/extract.tcl flow/route_repair.tcl flow/route_antennas.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
-FINAL_KEY := $(call stage_key,flow/load.tcl flow/final.tcl,$(REPAIR_KEY))
+ECO_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/extract.tcl flow/route_eco.tcl flow/route_antennas.tcl $(FUNC_SDC),$(REPAIR_KEY) $(RCX_RULES) $(FILL_CELLS))
+FINAL_KEY := $(call stage_key,flow/load.tcl flow/final.tcl,$(ECO_KEY))
 GDS_KEY := $(call stage_key,$(KLAYOUT_TECH),$(FINAL_KEY) $(CELL_GDS) $(SRAM_GDS) $(CELL_LEFS))
 VIEWS_KEY := $(call stage_key,flow/load.tcl flow/views.tcl flow/sta.tcl $(FUNC_SDC) $(SHIFT_SDC),$(FINAL_KEY) $(RCX_RULES) $(FAST_LIBS))
 
@@ -34,7 +35,7 @@ define run_stage
 	@touch $(STAMPS)/$(1).$(3)
 endef
 
-.PHONY: synth scan floorplan pdn place stitch cts grt route repair final gds views clock-checks clock-checks-bad power-sources signoff scan-sim-final constraints check check-damaged flow-ci clean ci model scan-sim xcheck
+.PHONY: synth scan floorplan pdn place stitch cts grt route repair eco final gds views clock-checks clock-checks-bad power-sources signoff scan-sim-final constraints check check-damaged flow-ci clean ci model scan-sim xcheck
 
 # STAGES
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
@@ -85,8 +86,14 @@ repair: $(STAMPS)/repair.$(REPAIR_KEY)
 $(STAMPS)/repair.$(REPAIR_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	$(call run_stage,repair,$(call repair_round,1,8_route,8_1_round) && $(call repair_round,2,8_1_round,8_2_round) && $(call repair_round,3,8_2_round,8_1_repair),$(REPAIR_KEY))
 
+# The routed ECO: buffers behind register outputs that the repair rounds left slow or over their
+# load limit, on the extraction of the repaired database (flow/route_eco.tcl).
+eco: $(STAMPS)/eco.$(ECO_KEY)
+$(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/repair.$(REPAIR_KEY)
+	$(call run_stage,eco,EXTRACT_ODB=$(BUILD)/8_1_repair.odb EXTRACT_PREFIX=$(BUILD)/8_1_repair $(OPENROAD) -log $(LOGS)/8_eco_extract.log flow/extract.tcl && ECO_IN=8_1_repair.odb ECO_SPEF=8_1_repair ECO_OUT=8_eco_edit.odb $(OPENROAD) -log $(LOGS)/8_eco.log flow/route_eco.tcl && ANTENNA_IN=8_eco_edit.odb ANTENNA_TAG=eco ANTENNA_OUT=8_eco.odb $(OPENROAD) -log $(LOGS)/8_eco_antennas.log flow/route_antennas.tcl,$(ECO_KEY))
+
 final: $(STAMPS)/final.$(FINAL_KEY)
-$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/repair.$(REPAIR_KEY)
+$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/eco.$(ECO_KEY)
 	$(call run_stage,final,$(OPENROAD) -log $(LOGS)/9_final.log flow/final.tcl,$(FINAL_KEY))
 
 # The .lyt names its LEF files relative to the folder of the DEF that it streams.

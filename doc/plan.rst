@@ -789,6 +789,17 @@ the first round buffered 76 pins; buffering every pin over three quarters of
 its limit (164 pins, 117 in the offer channel) congested the offer channel,
 and a net there came back with 0.48 pF.
 
+The repair rounds may not resize a register, and they judge the nets that they
+change on a wire-load model, so a register output on a long routed net can
+stay slow or over its load limit: run 13's sign-off found one register output
+at 301.3 fF against 300 fF and its one setup miss (-0.007 ns) behind a
+register output at 150.6 fF and a 0.95 ns slope. A last scripted stage, the
+routed ECO, therefore reads the extraction of the repaired database and puts an
+``sg13g2_buf_8`` beside each register whose output load at the slow corner is
+over 90% of its limit, or over 100 fF with less than 0.15 ns of setup slack on
+that extraction. Only the new buffers are legalized and only their nets are
+routed again; the stage stops if more than 40 registers qualify.
+
 Constraints
 ===========
 

@@ -1,6 +1,6 @@
 source flow/load.tcl
 
-read_db $build/8_1_repair.odb
+read_db $build/8_eco.odb
 set block [ord::get_db_block]
 
 # CHECKS

@@ -113,7 +113,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement (checkpoints in `build/lochan_fw/`) |
-| `make stitch cts grt route final gds views` | the later stages, each from the checkpoint before |
+| `make stitch cts grt route repair eco final gds views` | the later stages, each from the checkpoint before |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the full sign-off run and the own clock checks |
 | `make model` | the Murphi models of the pinhole table (needs the Debian package `rumur`; not in CI) |
 | `tb/run_bench.sh [RUN...]` | the testbench runs on the RTL with Verilator |

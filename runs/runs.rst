@@ -141,3 +141,36 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - see the record; 0 open nets, 0 router markers
      - sign-off's utilization check passes
      - ``11_two_round_repair.rst``
+   * - 12
+     - as run 5
+     - make signoff from a clean checkout (commit 8891955), three repair rounds; stopped before sign-off
+     - 37,286 (sign-off's count)
+     - -0.244 own extraction before round 3 (as run 11)
+     - -0.509 (own)
+     - +0.065 (own, fast)
+     - 0
+     - not run
+     - not run
+     - ``12_sram_pin_buffers_and_eco.rst``
+   * - 13
+     - as run 5
+     - run 12 resumed at repair (commit 297b186): SRAM pin buffers, gate pads at 0.21 ns; sign-off run
+     - 37,286 (sign-off's count)
+     - -0.007 (sign-off, one endpoint); -0.102 own extraction
+     - -0.007 (sign-off)
+     - all hold checks pass (sign-off)
+     - 0
+     - clean (2,262 s); 0 open nets, 0 router markers
+     - 60.0% (sign-off, trial core)
+     - ``12_sram_pin_buffers_and_eco.rst``
+   * - 14
+     - as run 5
+     - run 13 resumed at the routed ECO (commit efa9a6e); sign-off run
+     - 37,286 (sign-off's count)
+     - +0.114 (sign-off; +0.231 register to register); +0.074 own extraction (trial)
+     - 0 (sign-off)
+     - all hold checks pass (sign-off), worst +0.059
+     - 0
+     - clean (2,082 s); 0 open nets, 0 router markers; SIGNOFF PASS
+     - 60.0% (sign-off, trial core)
+     - ``12_sram_pin_buffers_and_eco.rst``

@@ -7,7 +7,7 @@ frame order, and opens pinholes for the flows that SOME/IP-SD subscribes set up.
 tables of 1,024 pinholes and 512 offers, and a 4 KB SD message buffer), six regional clock gates on a planned
 clock trunk, and eight scan chains.
 
-![Routed block, run 11](runs/routed_run11.png)
+![Routed block, run 14](runs/routed_run14.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports and behaviour) and
 [doc/plan.rst](doc/plan.rst) (architecture, floorplan, clocking). Integration notes are in
@@ -17,16 +17,18 @@ and the run records in [runs/](runs/runs.rst).
 ## Status
 
 The bench, coverage and mutant figures below come from the commit that carries this README. Flow
-figures name their run; runs 5 to 11 use the frozen RTL of commit e876ebb. Run 11 is a
-`make signoff` from a clean checkout whose repair stage and sign-off ran with the flow of commit
-a6e8ec2 (runs/11_two_round_repair.rst). The commit that carries this README adds a third repair
-round to the flow (tried on run 11's database only) and otherwise changes documents and records.
+figures name their run; runs 5 to 14 use the frozen RTL of commit e876ebb. Run 14 is a
+`make signoff SIGNOFF_ARGS=--record` in one clone with its own build folder: the stages up to
+detailed route ran from an empty folder at commit 8891955 (run 12), the repair stage at 297b186
+(run 13) and the routed ECO stage onward, with the sign-off run and the own checks, at efa9a6e with
+the pending list of aa1d187 (runs/12_sram_pin_buffers_and_eco.rst). The stamps are keyed by content,
+so a resume redoes only the stages whose inputs changed. The commits after aa1d187 change
+documents and records only.
 
-**Not signed off.** Run 11 ends in SIGNOFF FAIL: one setup endpoint misses by 0.076 ns in func at
-the slow corner, and 16 slew and 39 capacitance misses remain, nearly all on SRAM pins. The other
-fails of that verdict are pending rows that nothing failed under any more (grid, routing, LVS,
-parasitics, record), which this commit removes. Every item stands in signoff/pending with its
-figure. The RTL is frozen as it stands in commit e876ebb (see doc/plan.rst, Outline at RTL freeze).
+**Signed off: run 14 ends in SIGNOFF PASS** (28 checks passed; not applicable: lock, frozen, rebuilt,
+levels, faults, record). The lock was not applicable there only because that clone had no locked limits
+beside it; `signoff run --only lock` in the working tree passes (2 of 2 items). The RTL is frozen
+as it stands in commit e876ebb (see doc/plan.rst, Outline at RTL freeze).
 
 Closed:
 
@@ -37,32 +39,36 @@ Closed:
   (26 of 30 and 16 of 20 caught).
 - Flow through synthesis, scan, floorplan, grid, placement (with a buffer at each switching port),
   stitching (eight chains, one lockup latch), clock trunk with band trees below the six gates, global
-  route, detailed route, two post-route repair rounds on extracted wires, GDS and hand-off views
-  (LEF, Liberty and SPEF per corner, each corner in its own session).
-- Run 11, in the sign-off run: every hold, removal and output hold check in both modes at every corner;
-  clocks (port skew included); grid; IR drop (VDD 1.10 mV, VSS 1.03 mV, 0.09% each); routing (no open,
-  no router marker); LVS; parasitics; antennas; crossings; equivalence with the synthesized netlist
-  and with the RTL; structure; power; gate-level simulation; mutants.
-- DRC clean in runs 6, 9 and 10 (main and extra rules, macros as black boxes).
-- Scan flush through all eight chains passes on the final netlist of run 11 (and of run 6), and the
-  four-state simulation on the synthesized netlist; each fails on a damaged copy (run 11).
-- runs/signoff.csv holds run 11's figures, written by the sign-off command's --record.
+  route, detailed route, three post-route repair rounds on extracted wires (with a buffer at each SRAM
+  pin over its limit), the routed ECO stage (buffers behind slow or heavily loaded register outputs),
+  GDS and hand-off views (LEF, Liberty and SPEF per corner, each corner in its own session).
+- Run 14, in the sign-off run: every setup, hold, recovery, removal, output and pulse-width
+  check in both modes at every corner (func setup +0.114 ns at the slow corner on the reset port
+  bound, +0.231 ns register to register; worst hold +0.059 ns, shift at the fast corner); electrical
+  (no slew, load or fanout miss); clocks (port skew included); grid; IR drop (VDD 1.10 mV, 0.092%; VSS
+  1.02 mV, 0.085%); routing (no open, no router marker); antennas; DRC (862 rules, 2,082 s); LVS;
+  parasitics; crossings; equivalence with the synthesized netlist and with the RTL; structure; power
+  (69.96 mW); gate-level simulation; mutants.
+- Own clock checks on run 14's final database (slow corner): insertion delay 2.978 ns (limit 3.0), register skew 0.408 ns (limit
+  0.6; 1.031 ns with the early-planned SRAM clock pins), gate share 91.8% of 8,082 flops behind 6 gates,
+  every gate within 0.080 ns of the trunk plan (lookup -30, parse -80, insert -76, sd +35, offer 0,
+  stats -9 ps). Each check fails on a damaged copy, and the trunk check on a wrong plan.
+- Scan flush through all eight chains passes on the final netlist of run 14, and the four-state
+  simulation on the synthesized netlist; each fails on a damaged copy (run 14).
+- runs/signoff.csv holds run 14's figures, written by the sign-off command's --record.
 
 Open:
 
-- Setup -0.076 ns in func at the slow corner, one endpoint (run 11, sign-off): the lookup compare path
-  into the verdict reason register. A third repair round on run 11's database gave +0.085 ns setup and
-  +0.057 ns hold in sign-off's slack check alone (not a full sign-off run); the flow runs that third
-  round since the commit that carries this README, and that flow has not yet run end to end.
-- 16 slew and 39 capacitance misses at the slow corner (run 11), nearly all SRAM pins: read outputs
-  over their 64 fF limit and address and data inputs over their 0.595 ns slope limit.
-- Own clock checks on run 11 (slow corner): insertion delay 3.001 ns against 3.0 (open), the insert
-  gate 0.159 ns after its planned latency (tolerance 0.150, open); register skew 0.426 ns, gate share
-  91.8% behind 6 gates and the other five gates pass. Each check fails on the damaged copy.
+- Thin margins in run 14, listed as weaknesses: an SRAM data input at 0.587 ns against its 0.595 ns
+  slope limit and an SRAM read output at 61.9 fF against 64 fF (slow corner), shift hold +0.059 ns at
+  the fast corner, and the reset port bound +0.114 ns at the slow corner.
 - The design is 37,286 logic cells (sign-off's count) against the planned 31,000 at the smallest stash
   depth (runs 2, 3 and 5).
 - The locked planned size of 62,000 cells is twice the requirements' estimate of 31,000 (signoff/pending,
   row `limits-cells`).
+- The trial outline of 2,400 x 1,600 um stays in the flow (sign-off's utilization 60.0% in run 14);
+  the 3:2 outline for 52% at RTL freeze, 2,562 x 1,708 um, is derived in doc/plan.rst and not yet
+  used.
 
 ## Targets and results
 
@@ -88,14 +94,16 @@ Open:
 | Setup, routed (slow, func) / hold (fast, func) | 0 ns | -0.895 ns (TNS -21.0) / -0.057 ns | run 6 |
 | DRC (main and extra rules, macros as black boxes) | no marker | none | run 6 |
 | Setup, routed (slow, func) / hold (fast) | 0 ns | -2.603 ns (TNS -314) / +0.099 ns, sign-off | run 9 |
-| Setup, routed (slow, func) / every hold check | 0 ns | -0.076 ns, one endpoint (open) / all pass, sign-off | run 11 |
-| Setup after a third repair round (slow, func) / hold | 0 ns | +0.085 / +0.057 ns, sign-off's slack check alone on a trial database | run 11 trial |
-| Slew and load at the slow corner | no miss | 16 slew, 39 capacitance misses, nearly all SRAM pins (open) | run 11 |
-| Static IR drop | at most 3% per rail | VDD 1.10 mV, VSS 1.03 mV (0.09% each) | run 11 |
-| LVS, routing, grid, clocks (port skew) | pass | pass | run 11 |
-| clk_core insertion / register skew, routed | 3.0 / 0.6 ns | 3.001 ns (open) / 0.426 ns | run 11 |
-| Gate latency against the trunk plan | within 150 ps | insert +159 ps (open); lookup -24, parse +140, sd +65, offer +20, stats +8 ps | run 11 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | run 11 |
+| Setup, routed (slow, func) / every hold check | 0 ns | -0.076 ns, one endpoint / all pass, sign-off | run 11 |
+| Setup, routed (slow, func) / every hold check | 0 ns | -0.007 ns, one endpoint / all pass, sign-off | run 13 |
+| Setup, routed (slow, func) / every hold check | 0 ns | +0.114 ns (+0.231 register to register) / all pass, worst +0.059 ns, sign-off | run 14 |
+| Slew and load, every corner | no miss | none; worst SRAM input 0.587 ns against 0.595, SRAM output 61.9 fF against 64 | run 14 |
+| Static IR drop | at most 3% per rail | VDD 1.10 mV (0.092%), VSS 1.02 mV (0.085%) | run 14 |
+| DRC, LVS, routing, antennas, grid, clocks (port skew) | pass | pass (DRC 2,082 s) | run 14 |
+| clk_core insertion / register skew, routed | 3.0 / 0.6 ns | 2.978 / 0.408 ns | run 14 |
+| Flops behind the regional gates | at least 75%, 4 to 8 gates | 91.8% of 8,082, 6 gates | run 14 |
+| Gate latency against the trunk plan | within 150 ps | lookup -30, parse -80, insert -76, sd +35, offer 0, stats -9 ps | run 14 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 14 |
 
 ## Building and testing
 

@@ -84,3 +84,14 @@ min = 31.25
 [[goal]]
 figure = "bench_verdict_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+min = 4370000
+max = 4381000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51

@@ -469,10 +469,13 @@ A learned or static request for key K is executed in these steps:
    that it came from if that row is not static, and the row's entry becomes
    the entry in hand. When both homes of the entry in hand are static, it goes
    to the stash.
-5. An entry sent to the stash takes a free stash place. When the stash is
-   full, the entry is dropped, PH_FAIL is counted and a PH_FAIL report gives
-   its key, static bit and expiry. The dropped entry is K or an entry that K
-   displaced.
+5. An entry sent to the stash takes a free stash place, or else a place that
+   holds a learned entry that has expired, which is then dropped and counted
+   in PH_AGED. When every place holds a live entry, the stash is full and the
+   entry is dropped. A live entry dropped at a full stash counts PH_FAIL, and
+   a PH_FAIL report gives its key, static bit and expiry. An entry in hand
+   that has expired by then is dropped without a report and counted in
+   PH_AGED. The dropped entry is K or an entry that K displaced.
 
 Each write that displaces a live entry is one move, the first write of K
 included. When 16 moves have been made and an entry is still in hand, that

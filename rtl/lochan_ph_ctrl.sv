@@ -294,7 +294,9 @@ module lochan_ph_ctrl #(
 
   // STASH SLOT CHOICE
   logic                   stash_full;
-  logic [STASH_DEPTH-1:0] stash_free;
+  logic [STASH_DEPTH-1:0] stash_place;
+  logic [STASH_DEPTH-1:0] stash_stale;     // expired learned entries not yet dropped
+  logic                   failing;
   logic [STASH_DEPTH-1:0] stash_expired;
   logic [STASH_DEPTH-1:0] stash_expired_q;
   logic [STASH_DEPTH-1:0] stash_written;
@@ -304,9 +306,6 @@ module lochan_ph_ctrl #(
   logic [STASH_DEPTH-1:0] drain_upper;
   logic [STASH_DEPTH-1:0] drain_pick;
   logic [127:0]           drain_row;
-
-  assign stash_full = &stash_valid_q;
-  assign stash_free = lowest_set(~stash_valid_q);
 
   // An entry being drained stays put until its own write, so the scan of expired
   // entries skips it.
@@ -320,16 +319,25 @@ module lochan_ph_ctrl #(
 
   assign drop_allowed = aged_count_q == 2'd0 && !clear_mode_q
                      && (state_q == STATE_IDLE || state_q == STATE_START || state_q == STATE_WAIT_ROW);
-  // Drops and drains are decided from a registered view of the expiry, which keeps "now"
-  // off those paths. A slot written at the last edge is skipped until its view is fresh.
-  assign drop_select  = drop_allowed ? lowest_set(stash_expired_q & ~stash_written_q & stash_valid_q) : '0;
+  // Drops, drains and stash placement are decided from a registered view of the expiry,
+  // which keeps "now" off those paths. A slot written at the last edge is skipped until
+  // its view is fresh.
+  assign stash_stale  = stash_expired_q & ~stash_written_q & stash_valid_q;
+  assign drop_select  = drop_allowed ? lowest_set(stash_stale) : '0;
 
+  // A full stash has no place that is free or stale. A free place is taken first.
+  assign stash_full  = (~stash_valid_q | stash_stale) == '0;
+  assign stash_place = (&stash_valid_q) ? lowest_set(stash_stale) : lowest_set(~stash_valid_q);
+
+  // The view holds while a PH_FAIL report waits, so that an expiry in the meantime
+  // cannot withdraw the report.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       stash_expired_q <= '0;
       stash_written_q <= '0;
     end else begin
-      stash_expired_q <= stash_expired;
+      if (!failing)
+        stash_expired_q <= stash_expired;
       stash_written_q <= stash_written;
     end
   end
@@ -540,19 +548,26 @@ module lochan_ph_ctrl #(
   assign stash_later = candidate_remaining_q > stash_hit_remaining_q;
 
   // STASH PLACEMENT
-  // With the stash full the entry is dropped. It is hidden from lookups at once and
-  // held for the failure report until the report is taken.
+  // With the stash full the entry is dropped. A live entry is hidden from lookups at once
+  // and held for the failure report until the report is taken. An entry that has expired
+  // leaves in the same cycle without a report and counts as aged.
   logic         stash_insert;
-  logic         failing;
+  logic         stash_reclaim;
+  logic         stash_discard;
+  logic         stash_leave;
   logic         fail_taken;
   logic [127:0] stash_in;
+  logic         stash_in_live_q;
   logic         apply_edge;
 
-  assign stash_in     = stash_from_hand_q ? hand_q : entry_row;
-  assign stash_insert = state_q == STATE_STASH && !stash_full;
-  assign failing      = state_q == STATE_STASH && stash_full;
-  assign fail_taken   = ph_fail_valid && ph_fail_ready;
-  assign apply_edge   = state_q == STATE_APPLY && edge_write;
+  assign stash_in      = stash_from_hand_q ? hand_q : entry_row;
+  assign stash_insert  = state_q == STATE_STASH && !stash_full;
+  assign stash_reclaim = stash_insert && &stash_valid_q;
+  assign failing       = state_q == STATE_STASH && stash_full && stash_in_live_q;
+  assign stash_discard = state_q == STATE_STASH && stash_full && !stash_in_live_q;
+  assign fail_taken    = ph_fail_valid && ph_fail_ready;
+  assign stash_leave   = stash_insert || stash_discard || fail_taken;
+  assign apply_edge    = state_q == STATE_APPLY && edge_write;
 
   // ENGINE SEQUENCE
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -616,7 +631,7 @@ module lochan_ph_ctrl #(
         end
 
         STATE_STASH: begin
-          if (stash_insert || fail_taken)
+          if (stash_leave)
             state_q <= STATE_IDLE;
         end
 
@@ -721,19 +736,38 @@ module lochan_ph_ctrl #(
   end
 
   // ENTRY IN HAND
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      hand_q <= '0;
-    end else if (apply_edge) begin
+  logic [127:0] hand_applied;    // entry in hand after the apply edge
+
+  always_comb begin
+    hand_applied = hand_q;
+    if (apply_edge) begin
       case (plan_hand_q)
-        HAND_CLEAR:  hand_q <= '0;
-        HAND_VICTIM: hand_q <= victim_q;
-        HAND_ENTRY:  hand_q <= entry_row;
-        default:     hand_q <= hand_q;
+        HAND_CLEAR:  hand_applied = '0;
+        HAND_VICTIM: hand_applied = victim_q;
+        HAND_ENTRY:  hand_applied = entry_row;
+        default:     hand_applied = hand_q;
       endcase
-    end else if (stash_from_hand_q && (stash_insert || fail_taken)) begin
-      hand_q <= '0;
     end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n)
+      hand_q <= '0;
+    else if (apply_edge)
+      hand_q <= hand_applied;
+    else if (stash_from_hand_q && stash_leave)
+      hand_q <= '0;
+  end
+
+  // STASH INPUT LIVENESS
+  // Registered from the entry in hand after the apply edge, so that the first cycle in
+  // STATE_STASH already has it for an entry taken into the hand at that edge. It holds
+  // while a PH_FAIL report waits.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n)
+      stash_in_live_q <= 1'b0;
+    else if (!failing)
+      stash_in_live_q <= row_live(stash_from_hand_q ? hand_applied : entry_row, now_q);
   end
 
   // PENDING AGING CLEARS
@@ -829,7 +863,7 @@ module lochan_ph_ctrl #(
       stash_valid_q <= '0;
     end else begin
       for (int index = 0; index < STASH_DEPTH; index++) begin
-        if (stash_insert && stash_free[index])
+        if (stash_insert && stash_place[index])
           stash_valid_q[index] <= 1'b1;
         else if (drop_select[index])
           stash_valid_q[index] <= 1'b0;
@@ -844,10 +878,10 @@ module lochan_ph_ctrl #(
   always_comb begin
     logic [127:0] entry;
     for (int index = 0; index < STASH_DEPTH; index++) begin
-      stash_written[index] = (stash_insert && stash_free[index])
+      stash_written[index] = (stash_insert && stash_place[index])
                           || (apply_edge && (plan_stash_refresh_q || plan_stash_delete_q || plan_drain_remove_q));
       entry = stash_row_q[index];
-      if (stash_insert && stash_free[index]) begin
+      if (stash_insert && stash_place[index]) begin
         entry = stash_in;
       end else if (apply_edge && plan_stash_refresh_q && stash_hit_q[index]) begin
         if (kind_q == KIND_STATIC) begin
@@ -867,10 +901,14 @@ module lochan_ph_ctrl #(
 
   // EVENTS
   // Up to two aging clears and one stash drop can fall on one edge, so PH_AGED events are
-  // counted here and sent one per cycle.
+  // counted here and sent one per cycle. A stash drop is a background drop, a stale place
+  // taken by a placement, or a discarded entry that has expired. Placements are decided
+  // in slot 2 and clears come in slot 3, and background drops wait for an empty count,
+  // which keeps the count at 3 or less.
   logic [1:0] aged_new;
 
-  assign aged_new = 2'(clear_done[0]) + 2'(clear_done[1]) + 2'(drop_select != '0);
+  assign aged_new = 2'(clear_done[0]) + 2'(clear_done[1])
+                  + 2'(drop_select != '0 || stash_reclaim || stash_discard);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -991,6 +1029,10 @@ module lochan_ph_ctrl #(
   // Stash and event count bounds
   a_stash_overflow: assert property (@(posedge clk) disable iff (clear_mode_q)
     !(stash_insert && stash_full));
+
+  // Only an entry that has expired leaves without a place or a report
+  a_stash_discard: assert property (@(posedge clk) disable iff (clear_mode_q)
+    !(stash_discard && row_live(stash_in, now_q)));
 
   a_aged_overflow: assert property (@(posedge clk) disable iff (clear_mode_q)
     32'(aged_count_q) + 32'(aged_new) <= 32'd3 + 32'(aged_count_q != 2'd0));

@@ -18,7 +18,7 @@ PDN_KEY := $(call stage_key,flow/load.tcl flow/pdn.tcl,$(FLOORPLAN_KEY))
 PLACE_KEY := $(call stage_key,flow/load.tcl flow/ports.tcl flow/place.tcl $(FUNC_SDC),$(PDN_KEY) $(SET_RC_TCL) $(PLACE_DENSITY) $(TIMING_DRIVEN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 STITCH_KEY := $(call stage_key,flow/load.tcl flow/stitch.tcl,$(PLACE_KEY) $(TIEHI_CELL) $(MIN_BUFFER_CELL))
 CTS_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/cts.tcl flow/trunk_plan.tcl $(FUNC_SDC),$(STITCH_KEY) $(CTS_INPUT) $(FAST_LIBS) $(HOLD_MARGIN) $(SETUP_MARGIN))
-GRT_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/grt.tcl $(FUNC_SDC),$(CTS_KEY) $(LAYER_ADJUSTMENTS))
+GRT_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/grt.tcl flow/layer_rc.tcl $(FUNC_SDC),$(CTS_KEY) $(LAYER_ADJUSTMENTS) $(GRT_SETUP_MARGIN) $(HOLD_MARGIN))
 ROUTE_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/route.tcl,$(GRT_KEY) $(FILL_CELLS))
 REPAIR_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/ports.tcl flow/trunk_plan.tcl flow/extract.tcl flow/route_repair.tcl flow/route_antennas.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
 ECO_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/extract.tcl flow/route_eco.tcl flow/route_antennas.tcl $(FUNC_SDC),$(REPAIR_KEY) $(RCX_RULES) $(FILL_CELLS))
@@ -175,15 +175,20 @@ constraints: place
 check: stitch
 	CHECK_ODB=$(BUILD)/5_1_stitch.odb $(OPENROAD) -log $(LOGS)/check.log flow/check.tcl
 
-# The check must fail on a copy of the placed design with one macro turned to a wrong orientation.
+# The check must fail on a copy of the placed design with one macro turned to a wrong orientation,
+# one way moved into its channel, one high half moved off its gap and the die narrowed, and each of
+# those four checks must report its miss.
+DAMAGED_CHECKS := macro_orientation channels strip_gaps outline
 check-damaged: place
 	@mkdir -p $(BUILD)/damaged
 	$(OPENROAD) -log $(LOGS)/damage.log flow/damage.tcl
-	@if CHECK_ODB=$(BUILD)/damaged/5_place.odb $(OPENROAD) -log $(LOGS)/check_damaged.log flow/check.tcl; then \
+	@if CHECK_ODB=$(BUILD)/damaged/5_place.odb $(OPENROAD) -log $(LOGS)/check_damaged.log flow/check.tcl > $(LOGS)/check_damaged.out 2>&1; then \
 	  echo "check passed on the damaged copy"; exit 1; \
-	else \
-	  echo "check failed on the damaged copy, as it must"; \
-	fi
+	fi; \
+	for name in $(DAMAGED_CHECKS); do \
+	  grep "^FAIL $$name:" $(LOGS)/check_damaged.out || { echo "check did not report $$name on the damaged copy"; exit 1; }; \
+	done; \
+	echo "check failed on the damaged copy, as it must"
 
 flow-ci: place constraints check check-damaged
 

@@ -63,8 +63,12 @@ set_max_delay 8.0 -ignore_clock_latency -to $sync_inputs
 set_false_path -hold -to $sync_inputs
 
 # RESETS
-# Both resets are asserted asynchronously from outside and released through a synchronizer of
-# their own clock, so only the wire to the synchronizer is bounded, with no hold relation.
+# Both resets are asserted asynchronously and released through a synchronizer of their own
+# clock, so their paths have no hold relation. The release leaves the chip within the port
+# budget after the mean clock arrival, as at any other port, and must reach the synchronizer's
+# first stage by the next edge there. The bound therefore keeps the clock latency at both ends:
+# with -ignore_clock_latency it dropped only the capture latency, since the input delay counts
+# from a register's arrival, and left the wire 1.1 ns of the period (run 14).
 set reset_inputs [get_ports {rst_core_n rst_tb_n}]
-set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
+set_max_delay 8.0 -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -1,10 +1,18 @@
 source flow/load.tcl
 
 # TARGETS
-set utilization_range {45.0 65.0}      ;# placed cells, repair buffers and macros over the core
+set outline {2562.0 1708.0}            ;# die, fixed at RTL freeze for 52% utilization
+set utilization_range {45.0 57.0}      ;# placed cells, repair buffers and macros over the core
 set halo 20.0
 set clock_corner_distance 60.0
-set logic_column_east 730.0
+set logic_column_east 863.0            ;# die coordinate of the SRAM column's west halo
+# channel, macros below and above, height as planned less one row of snapping
+set channel_heights {
+  pinhole {^u_ph_way0\.} {^u_ph_way1\.} 354.0
+  offer {^u_offer\..*way[^0-9]*0} {^u_offer\..*way[^0-9]*1} 182.0
+  sd {^u_offer\..*way[^0-9]*1} {^u_sd\.} 351.0
+}
+set strip_gap 80.0                     ;# between the low and the high macro of a way
 set planned_orientations {
   {^u_ph_way0\.} MX
   {^u_ph_way1\.} R0
@@ -52,6 +60,13 @@ proc check {name body} {
 proc microns {value} {
   global dbu
   return [expr {double($value) / $dbu}]
+}
+
+# OUTLINE
+check outline {
+  lassign $outline width height
+  list [expr {abs($die_width - $width) < 0.01 && abs($die_height - $height) < 0.01}] \
+    [format "die %.2f x %.2f um, planned %.0f x %.0f um" $die_width $die_height $width $height]
 }
 
 # UTILIZATION
@@ -116,6 +131,65 @@ check macro_legality {
     }
   }
   list [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong ", "] : "on the grid, inside the core, no overlap, fixed"}]
+}
+
+# CHANNELS
+proc macro_box {pattern} {
+  global macros
+  set box {}
+  foreach inst $macros {
+    if {[regexp $pattern [$inst getName]]} {
+      set bbox [$inst getBBox]
+      if {$box eq ""} {
+        set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+      } else {
+        lassign $box x_low y_low x_high y_high
+        set box [list [expr {min($x_low, [$bbox xMin])}] [expr {min($y_low, [$bbox yMin])}] \
+          [expr {max($x_high, [$bbox xMax])}] [expr {max($y_high, [$bbox yMax])}]]
+      }
+    }
+  }
+  if {$box eq ""} {
+    error "no macro matches $pattern"
+  }
+  return $box
+}
+
+check channels {
+  set wrong {}
+  set found {}
+  foreach {name below above height} $channel_heights {
+    set gap [microns [expr {[lindex [macro_box $above] 1] - [lindex [macro_box $below] 3]}]]
+    lappend found [format "%s %.1f" $name $gap]
+    if {$gap < $height} {
+      lappend wrong [format "%s channel %.1f um, planned %.0f um" $name $gap $height]
+    }
+  }
+  list [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong ", "] : "[join $found {, }] um"}]
+}
+
+check strip_gaps {
+  set wrong {}
+  set lows {}
+  foreach inst $macros {
+    if {[string match *low* [$inst getName]]} {
+      lappend lows $inst
+    }
+  }
+  foreach low $lows {
+    set high_name [string map {low high} [$low getName]]
+    set high [$block findInst $high_name]
+    if {$high eq "NULL"} {
+      lappend wrong "no $high_name"
+      continue
+    }
+    set gap [microns [expr {[[$high getBBox] xMin] - [[$low getBBox] xMax]}]]
+    if {abs($gap - $strip_gap) > 0.5 || [[$high getBBox] yMin] != [[$low getBBox] yMin]} {
+      lappend wrong [format "%s %.1f um from its low half" $high_name $gap]
+    }
+  }
+  list [expr {[llength $lows] == 5 && ![llength $wrong]}] \
+    [expr {[llength $wrong] ? [join $wrong ", "] : "[llength $lows] ways with their halves [format %.0f $strip_gap] um apart"}]
 }
 
 # KEEP-OUTS

@@ -44,6 +44,11 @@ export CTS_INPUT := 5_1_stitch.odb
 export SETUP_MARGIN := 0.05
 export HOLD_MARGIN := 0.08
 
+# GLOBAL ROUTE
+# Setup margin of the repair on the global-route estimate, which reads 0.28 to 0.41 ns better
+# than the extraction on run 14's worst paths even with fitted layer values (flow/layer_rc.tcl).
+export GRT_SETUP_MARGIN := 0.30
+
 # ROUTING
 # Global-route adjustments by layer. Metal2 carries most pin access and is kept emptier. Metal3
 # and Metal5 carry the offer channel's traffic west through its mouth, where 0.50 and 0.25 on

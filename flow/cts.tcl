@@ -14,7 +14,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # CELLS
 set trunk_cell sg13g2_buf_16
-set tap_cell sg13g2_buf_8
+set tap_cell sg13g2_buf_16
 set leaf_cell sg13g2_buf_4
 set pad_cell sg13g2_buf_2
 
@@ -75,6 +75,9 @@ proc chain {input prefix points} {
   return $nets
 }
 
+# A gate or a leaf takes its clock from the nearest trunk buffer in its own band: in a first
+# tree on the frozen outline the offer gate, 4 um nearer to the SD branch than to its own,
+# was fed across offer way 1 and behind one stage more than planned.
 proc nearest_node {x y} {
   global trunk_nodes
   set best {}
@@ -82,6 +85,9 @@ proc nearest_node {x y} {
   foreach node $trunk_nodes {
     lassign $node node_x node_y net
     set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    if {[band_of $node_x $node_y] ne [band_of $x $y]} {
+      set distance [expr {$distance + 1e6}]
+    }
     if {$distance < $best_distance} {
       set best_distance $distance
       set best $net
@@ -111,10 +117,12 @@ foreach iterm [$source_net getITerms] {
 # TRUNK
 # The clock enters near the south-west corner. The trunk runs east along the south edge to the
 # seam at the logic column's east edge, then north along the seam. A branch runs east along the
-# middle of each SRAM channel, with a buffer in line with the macros' clock pins. The gates in
-# the logic column take their clock from the seam. A buffer stage costs about 0.15 ns at the
-# slow corner for spans up to 800 um on Metal4 and Metal5, so the buffers stand far apart.
-# Every place is taken from the macros and the clock pin.
+# middle of each SRAM channel. The gates in the logic column take their clock from the seam. A
+# buffer stage costs about 0.19 ns routed at the slow corner for spans up to 950 um on Metal4
+# and Metal5, so the buffers stand far apart: the offer seam buffer is fed from the south seam
+# buffer directly, and the SD branch has no buffer in line with the low half's clock pin, whose
+# leaf is fed from the branch's middle. Run 14's SD gate sat behind seven stages. Every place is
+# taken from the macros and the clock pin.
 set halo 20.0
 proc way_box {pattern} {
   global block dbu
@@ -146,14 +154,35 @@ set clock_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
 set entry_y [expr {double([[$clock_pin getBBox] yMin] + [[$clock_pin getBBox] yMax]) / 2 / $dbu}]
 set entry_x [expr {double([[$block getCoreArea] xMin]) / $dbu + 10}]
 
+# The SRAM strips cut the block into bands: the logic column west of the macros, and the
+# channels between the strips.
+set strips {}
+foreach pattern {{^u_ph_way0\.} {^u_ph_way1\.} {^u_offer\..*way[^0-9]*0} {^u_offer\..*way[^0-9]*1} {^u_sd\.}} {
+  lappend strips [way_box $pattern]
+}
+set strips [lsort -real -index 1 $strips]
+set column_east [lindex [lindex $strips 0] 0]
+proc band_of {x y} {
+  global strips column_east
+  if {$x < $column_east} {
+    return column
+  }
+  set index 0
+  foreach strip $strips {
+    if {$y > ([lindex $strip 1] + [lindex $strip 3]) / 2.0} {
+      incr index
+    }
+  }
+  return channel$index
+}
 set trunk_nodes {}
 set south [chain $source_net clock_south [list [list $entry_x $entry_y]]]
-set seam [chain [lindex $south end] clock_seam \
-  [list [list $seam_x $entry_y] [list $seam_x $pinhole_y] [list $seam_x $offer_y] [list $seam_x $sd_y]]]
-chain [lindex $seam 1] clock_pinhole [list [list $low_column $pinhole_y] [list $high_column $pinhole_y]]
-chain [lindex $seam 2] clock_offer [list [list $low_column $offer_y] [list $high_column $offer_y]]
-chain [lindex $seam 3] clock_sd [list [list $low_column $sd_y] [list [expr {($low_column + $high_column) / 2.0}] $sd_y] \
-  [list $high_column $sd_y]]
+set seam_south [lindex [chain [lindex $south end] clock_seam [list [list $seam_x $entry_y]]] end]
+set seam_pinhole [lindex [chain $seam_south clock_seam_pinhole [list [list $seam_x $pinhole_y]]] end]
+set seam_north [chain $seam_south clock_seam_north [list [list $seam_x $offer_y] [list $seam_x $sd_y]]]
+chain $seam_pinhole clock_pinhole [list [list $low_column $pinhole_y] [list $high_column $pinhole_y]]
+chain [lindex $seam_north 0] clock_offer [list [list $low_column $offer_y] [list $high_column $offer_y]]
+chain [lindex $seam_north 1] clock_sd [list [list [expr {($low_column + $high_column) / 2.0}] $sd_y] [list $high_column $sd_y]]
 
 # REGIONAL GATES
 # Each gate goes to the centroid of the sinks on its gated clock, and its enable flop beside
@@ -202,31 +231,12 @@ foreach gate_pin $gate_pins {
 
 # BANDS
 # The SRAM strips cut the block into bands: the logic column west of the macros, and the
-# channels between the strips. A clock wire that joins two bands must pass through the 20 um
+# channels between the strips. A clock wire that joins two bands must pass through the 80 um
 # gap between a strip's halves or round its west end, so a tree that spans bands detours when
 # routed: the first routed trees had their latest leaves, up to 0.9 ns behind their region's
 # mean, where a gated tree reached into a second channel. Each gated clock therefore drives one
 # band buffer in each band that holds its flops, at their centroid, and each band gets a tree of
 # its own.
-set strips {}
-foreach pattern {{^u_ph_way0\.} {^u_ph_way1\.} {^u_offer\..*way[^0-9]*0} {^u_offer\..*way[^0-9]*1} {^u_sd\.}} {
-  lappend strips [way_box $pattern]
-}
-set strips [lsort -real -index 1 $strips]
-set column_east [lindex [lindex $strips 0] 0]
-proc band_of {x y} {
-  global strips column_east
-  if {$x < $column_east} {
-    return column
-  }
-  set index 0
-  foreach strip $strips {
-    if {$y > ([lindex $strip 1] + [lindex $strip 3]) / 2.0} {
-      incr index
-    }
-  }
-  return channel$index
-}
 set banded [dict create]
 foreach gate_pin $gate_pins {
   set gate [$gate_pin getInst]
@@ -457,10 +467,7 @@ read_constraints $::env(FUNC_SDC)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-
-# SHIFT HOLD
-repair_shift_hold $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 
 # DETAILED PLACEMENT
 detailed_placement

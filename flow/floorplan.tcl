@@ -1,28 +1,22 @@
 source flow/load.tcl
 
 # OUTLINE
-set die_width 2400.0                 ;# 3:2, long side east-west
-set die_height 1600.0
+set die_width 2562.0                 ;# 3:2, long side east-west, fixed at RTL freeze
+set die_height 1708.0
 set core_inset_x 30.0                ;# east and west
 set core_inset_y 20.0                ;# north and south
 
 # SRAM COLUMN
 set halo 20.0
-set half_gap 20.0                    ;# between the low and the high macro of a way
+set half_gap 80.0                    ;# between the low and the high macro of a way
 set row_density 0.55
 
-# Channel heights, each the synthesized cell area of its units over 55% of the 1,588.96 um
-# column width, plus a 20 um halo above and below (reports/3_floorplan.txt). The full RTL
-# gave:
-#   pinhole channel, u_ph_ctrl, u_ph_way* and the lookup compare registers: 220,500 um2, 292 um
-#   offer channel, u_offer: 55,300 um2, 103 um
-#   SD channel, u_sd: 148,000 um2, 209 um
-# The pinhole channel keeps 320 um for repair and hold buffers, the offer channel gets 110 um,
-# and the SD channel takes the rest of the column less two halos between the pinhole and the
-# offer table.
-set pinhole_channel 320.0
-set offer_channel 110.0
-set sd_channel 340.0
+# Channel heights for about 42% row density with run 14's routed cell area in each channel
+# (doc/plan.rst, Channel sizes). The offer channel, at 79% in run 14, takes most of the extra
+# height, and the reserve between the pinhole and the offer table keeps only its halos.
+set pinhole_channel 357.8
+set offer_channel 185.6
+set sd_channel 355.1
 
 # PINS
 set metal2_pitch 0.48
@@ -33,10 +27,10 @@ set clock_pin_y 30.0                 ;# within 60 um of the south-west corner
 set reset_pin_y 50.0
 set verdict_center_y 400.0           ;# beside the lookup and verdict logic
 set verdict_pitch 10.08              ;# 24 Metal3 tracks
-set tap_center_y 800.0               ;# middle of the west edge, beside the parser
-set tap_span 540.0                   ;# a third of the edge
+set tap_center_y 854.0               ;# middle of the west edge, beside the parser
+set tap_span 570.0                   ;# a third of the edge
 set report_start_x 40.0
-set report_span 660.0                ;# over the logic column, which ends at 730 um
+set report_span 780.0                ;# over the logic column, which ends at 863 um
 set time_base_start_x 60.0
 set scan_start_x 300.0
 set south_pitch 9.60                 ;# 20 Metal2 tracks
@@ -149,7 +143,11 @@ foreach inst [join [dict values $ways]] {
     [expr {min([$box xMax] + $halo_dbu, [$core xMax])}] \
     [expr {min([$box yMax] + $halo_dbu, [$core yMax])}]
 }
-cut_rows -halo_width_x $halo -halo_width_y $halo
+# The gap between a way's halves keeps only its tracks: the 40 um of rows between the halos
+# there stopped the grid's TopMetal1 straps with PDN-0215 (a strap to snap on a layer without
+# tracks), so rows that short are dropped.
+set gap_row_min_width 50.0
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $gap_row_min_width
 
 # PINS
 # Each group is spread at a whole number of tracks over the span its neighbour logic covers.

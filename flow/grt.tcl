@@ -6,6 +6,7 @@ read_db $build/6_cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 source $::env(SET_RC_TCL)
+source flow/layer_rc.tcl
 set block [ord::get_db_block]
 
 # ROUTING LAYERS
@@ -32,21 +33,23 @@ puts [format "global route: setup %.3f ns at slow, hold %.3f ns at fast" $setup_
 # is routed again below. A detour lengthens a weak gate's slope long before the library's
 # limit, so repair here works to a slope of 1.0 ns, which buffers those nets. A second round
 # gave its gain back at the next full route, since other nets then took the detours.
+# The estimate still reads 0.28 to 0.41 ns better than the extraction on run 14's ten worst paths
+# once the layer values are fitted: small gates on nets routed in full bundles, with twice the
+# global route's vias. Setup is therefore repaired here to that margin, and the SRAM pins and
+# every other limit to 10% inside the library's figures.
 set_max_transition 1.0 [current_design]
-if {$setup_before < 0 || $hold_before < 0} {
+if {$setup_before < $::env(GRT_SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGIN)} {
   global_route -start_incremental -allow_congestion
-  repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  repair_shift_hold $::env(HOLD_MARGIN)
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
+  repair_hold $::env(HOLD_MARGIN)
   # Without -allow_congestion here the incremental route ended in GRT-0116 (runs 7 and 8).
   global_route -end_incremental -allow_congestion
   # Outside the incremental route, which remove_buffers would stop with GRT-0703; the whole
   # design is routed again below.
   if {[llength [remove_buffer_chains 3]]} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    repair_shift_hold $::env(HOLD_MARGIN)
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffering
+    repair_hold $::env(HOLD_MARGIN)
   }
   detailed_placement
   check_placement -verbose

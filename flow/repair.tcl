@@ -1,14 +1,36 @@
 # The functional constraints hold scan_en low, which leaves the scan paths untimed. They get
 # their hold repair with scan_en free. The scan enable itself is constant in both modes, and
 # paths between the two functional clocks are set aside, because in shift both trees carry
-# clk_scan and the lockup latch joins them.
+# clk_scan and the lockup latch joins them. In shift the reset pins reach the flops' reset pins
+# straight through the reset multiplexers and are timed like any other port, so their removal
+# is repaired here too, with the same margin: run 14 ended with rst_tb_n at +0.059 ns of
+# removal slack at the fast corner in shift, which no repair had seen.
 proc repair_shift_hold {margin} {
+  set reset_ports [get_ports {rst_core_n rst_tb_n}]
   unset_case_analysis [get_ports scan_en]
+  unset_path_exceptions -hold -from $reset_ports
   set_false_path -hold -from [get_ports scan_en]
   set_false_path -hold -from [get_clocks clk_tb] -to [get_clocks clk_core]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tb]
   repair_timing -hold -hold_margin $margin
+  set_false_path -hold -from $reset_ports
   set_case_analysis 0 [get_ports scan_en]
+}
+
+# Hold repair may need a buffer on a port's own net, in front of the port's buffer, and stops
+# with RSZ-3009 where that buffer is dont_touch: report_tready, in the first tree on the frozen
+# outline, once the report output register stood under its pin. The mark is taken off for the
+# hold repair and put back for the setup repairs that follow.
+proc repair_hold {margin} {
+  set port_buffers [get_cells -quiet port_buffer_*]
+  if {[llength $port_buffers]} {
+    unset_dont_touch $port_buffers
+  }
+  repair_timing -hold -hold_margin $margin
+  repair_shift_hold $margin
+  if {[llength $port_buffers]} {
+    set_dont_touch $port_buffers
+  }
 }
 
 # A diode needs a free site, so the fill is taken out around each repair and put back, and the

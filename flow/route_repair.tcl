@@ -141,7 +141,9 @@ plan_pads clk_tb_routed [register_pins_below $tb_net] [loads_of $tb_net] $regist
 # their limits were over them after the reroute, for the next round to take.
 set sram_load_limit 0.064
 set sram_slope_limit 0.5952
-set sram_share 1.0
+# The pins are taken from 90% of their limit on, which leaves sign-off's extraction that margin.
+# Run 14 ended with pins at 97% of their limits (61.9 fF, 0.587 ns).
+set sram_share 0.90
 set sram_halo 20.0
 set slow_scene [sta::find_scene slow]
 set sram_pins {}

@@ -1,14 +1,17 @@
 # Latencies are late arrivals of the rising clk_core edge at the slow corner, in ns, with the
 # 5% derate of the constraints, on extracted parasitics. The trunk wires are routed on Metal4
-# and Metal5. This is the fourth version of the plan, written before the tree of run 9 was
-# built; the figures that it rests on come from the routed databases of runs 6 to 8 (runs/).
+# and Metal5. This is the fifth version of the plan, written for the frozen outline of
+# 2,562 x 1,708 um before its first tree was built, from the trunk model below; the stage
+# delays come from run 14's routed trunk (runs/).
 #
 # TRUNK MODEL
 #   port and its wire to the first buffer    0.03
-#   each sg13g2_buf_16 trunk stage           0.10 (spans of 350 to 800 um, wire included)
-#   each sg13g2_buf_2 pad                    0.10 (0.11 to 0.13 routed)
-# Runs 7 and 8 routed their trunk stages at 0.13 to 0.22 ns, and their gates came out 0.07 to
-# 0.21 ns later than the placement estimate with which the tree stage had padded them. The tree
+#   each sg13g2_buf_16 trunk stage           0.19 routed (run 14: 0.13 to 0.29, spans up to 950 um)
+#   gate cell (sg13g2_slgcp_1)               0.19
+#   gate driver, band buffer (sg13g2_buf_16) 0.17 and 0.15
+#   each tree level below a band buffer      0.14 (six levels for a band of 1,000 flops or more)
+#   each sg13g2_buf_2 pad                    0.115, and 0.21 in front of a gate
+# Placement estimates ran 0.07 to 0.21 ns faster than the routed trunk in runs 7 and 8. The tree
 # stage therefore pads every gate and SRAM pin to its target less the routed allowance below,
 # and the post-route stage adds a pad wherever the extracted latency is still more than half a
 # pad short. A target must be at least its unpadded trunk latency.
@@ -20,63 +23,59 @@ set routed_allowance 0.10
 # band buffer. Every tree root (band buffer, gate driver of a one-band gate, ungated tap) is
 # padded to the register target: at the tree stage to the target less the tree allowance, on
 # placement estimates, and after routing to the target itself, on the extraction. Run 8's band
-# trees routed 0.09 ns earlier to 0.44 ns later than their placement estimate (0.63 ns for the
-# offer gate's band across offer way 1), hence the wide allowance.
+# trees routed 0.09 ns earlier to 0.44 ns later than their placement estimate.
 set tree_allowance 0.40
 #
-# Run 8 routed its band trees, below gates padded as in the third plan, at 2.11 to 2.98 ns
-# (means), against a register target of 2.35 that pads can only reach from below. The latest
-# band that no gate pad delays is the SD channel's 1,365 SD flops, 2.75 ns (1.28 at the gate,
-# 1.47 below it). The register target moves to 2.75 ns, and the gates that had pads in front
-# of them and late bands below them (parse, insert, offer) lose their pads: their targets are
-# their unpadded latencies, the placement estimate plus the 0.14 to 0.20 ns that routing added
-# in runs 7 and 8. With bands within 0.1 ns of their mean, the latest register should arrive by
-# about 2.85 ns, under the 3.0 ns insertion limit, and the register skew stay near 0.3 ns.
+# Run 14's latest register (2.978 ns, in the SD channel) sat behind seven trunk stages to the SD
+# gate (1.27 ns), a gate driver and a band buffer of sg13g2_buf_8 (0.50 ns together) and six tree
+# levels. This version feeds the offer and SD seam buffers from the south seam buffer, drops the
+# SD branch's buffer in line with the low half's clock pin, and drives the gated trees with
+# sg13g2_buf_16. The SD gate then sits behind five stages:
+#   SD band    0.03 + 5 x 0.19 + 0.19 + 0.17 + 0.15 + 6 x 0.14 = 2.33, about 2.36 on the larger die
+# which is the latest band that no pad delays; every other band is earlier and padded. The
+# register target stands 0.09 ns after it, so that pads and not a late band set the mean. With
+# the bands within 0.15 ns of their mean, as in run 14, the latest register is planned at
+# 2.60 ns, 0.40 ns inside the 3.0 ns insertion limit.
 
 # REGISTERS
-set register_target 2.75
+set register_target 2.45
 
 # GATES
-# gate, then the trunk path from the south-west pin: wire length, buffers, unpadded latency
-# (placement estimate at the tree stage of run 8, and routed where it was routed unpadded)
-#   lookup  1,500 um, 3 buffers, 0.51 estimated, 5 pads to 1.16 (run 8 routed 1.14)
-#   parse   1,790 um, 4 buffers, 0.72 estimated, about 0.86 routed, none
-#   insert  1,750 um, 4 buffers, 0.70 estimated, about 0.84 routed, none
-#   sd      2,900 um, 7 buffers, 1.15 estimated, 1.28 routed, none
-#   offer   2,360 um, 5 buffers, 0.90 estimated, about 1.09 routed, none
-#   stats   1,850 um, 4 buffers, 0.72 estimated, 0.80 routed, none; the gate stands at its
-#           flops' centroid in the logic column, on the third seam buffer's net
+# gate, trunk stages from the south-west pin, unpadded latency from the model; each target adds
+# 0.02 to 0.03 ns for the longer trunk wires of the frozen outline
+#   lookup  south, seam south, seam pinhole                          3 stages, 0.60
+#   parse   south, seam south, seam north (offer)                    3 stages, 0.60
+#   stats   as parse; the gate stands at its flops' centroid          3 stages, 0.60
+#   insert  as lookup, then the pinhole branch                        4 stages, 0.79
+#   offer   as parse, then the offer branch                           4 stages, 0.79
+#   sd      as parse to the SD seam buffer, then the branch middle    5 stages, 0.98
 set gate_targets {
-  u_gate_lookup 1.16
-  u_gate_parse 0.87
-  u_gate_insert 0.85
-  u_gate_sd 1.24
-  u_gate_offer 1.04
-  u_gate_stats 0.80
+  u_gate_lookup 0.62
+  u_gate_parse 0.62
+  u_gate_insert 0.81
+  u_gate_sd 1.01
+  u_gate_offer 0.82
+  u_gate_stats 0.62
 }
 
 # SRAM CLOCK PINS
-# Each pin is clocked 0.80 ns before the registers that capture its read data (0.40 ns in the
-# first three plans, with registers at 2.35 ns), which gives the read path that time and takes
-# it off the macros' input hold; the address and data inputs, which come straight from
-# registers, lose it from their cycle. A leaf sg13g2_buf_4 stands just
+# Each pin is clocked 0.80 ns before the registers that capture its read data, which gives the
+# read path that time and takes it off the macros' input hold; the address and data inputs,
+# which come straight from registers, lose it from their cycle. A leaf sg13g2_buf_4 stands just
 # outside the halo in line with the pin (386.4 um from the macro's west edge), fed from the
-# nearest trunk buffer in the channel.
-#   pinhole ways, low halves    1,670 um, 4 buffers and the leaf, 0.53 unpadded
-#   pinhole ways, high halves   2,470 um, 5 buffers and the leaf, 0.63
-#   offer ways, low halves      2,110 um, 5 buffers and the leaf, 0.63
-#   offer ways, high halves     2,910 um, 6 buffers and the leaf, 0.73
-#   SD buffer, low half         2,570 um, 6 buffers and the leaf, 0.73
-#   SD buffer, high half        3,370 um, 8 buffers and the leaf, 0.93
+# nearest trunk buffer in the channel. Unpadded, with the leaf:
+#   pinhole ways, low and high halves   5 and 6 stages, 0.98 and 1.17
+#   offer ways, low and high halves     5 and 6 stages, 0.98 and 1.17
+#   SD buffer, low and high halves      6 and 7 stages, 1.17 and 1.36
 set sram_targets {
-  u_ph_way0.u_sram.u_macro_low 1.95
-  u_ph_way0.u_sram.u_macro_high 1.95
-  u_ph_way1.u_sram.u_macro_low 1.95
-  u_ph_way1.u_sram.u_macro_high 1.95
-  u_offer.g_way\[0\].u_way.u_memory.u_macro_low 1.95
-  u_offer.g_way\[0\].u_way.u_memory.u_macro_high 1.95
-  u_offer.g_way\[1\].u_way.u_memory.u_macro_low 1.95
-  u_offer.g_way\[1\].u_way.u_memory.u_macro_high 1.95
-  u_sd.u_buffer.u_macro_low 1.95
-  u_sd.u_buffer.u_macro_high 1.95
+  u_ph_way0.u_sram.u_macro_low 1.65
+  u_ph_way0.u_sram.u_macro_high 1.65
+  u_ph_way1.u_sram.u_macro_low 1.65
+  u_ph_way1.u_sram.u_macro_high 1.65
+  u_offer.g_way\[0\].u_way.u_memory.u_macro_low 1.65
+  u_offer.g_way\[0\].u_way.u_memory.u_macro_high 1.65
+  u_offer.g_way\[1\].u_way.u_memory.u_macro_low 1.65
+  u_offer.g_way\[1\].u_way.u_memory.u_macro_high 1.65
+  u_sd.u_buffer.u_macro_low 1.65
+  u_sd.u_buffer.u_macro_high 1.65
 }

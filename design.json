@@ -72,7 +72,8 @@
       "+test=frames",
       "+test=reset_core",
       "+test=reset_tb",
-      "+test=time_lost"
+      "+test=time_lost",
+      "+test=stash_expiry"
     ]
   },
   "spec": "doc/interface.rst",

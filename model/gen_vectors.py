@@ -19,6 +19,7 @@ OP_CONFIG = 0x04
 OP_WAIT = 0x10
 OP_MARK = 0x11
 OP_UNTIL = 0x12
+OP_ALIGN = 0x13
 OP_TB_SET = 0x20
 OP_TB_RUN = 0x21
 OP_TB_CLOCK = 0x22
@@ -47,6 +48,15 @@ TIME_SETTLE = 120
 TB_GAP = 30
 TB_CYCLE = 5
 CLEAR_CYCLES = 520
+
+# STASH EXPIRY TIMING
+# Each stash round sends its request at one of these bench cycles modulo 40. The count change then reaches the
+# controller 3 or 7 cycles before the stash step, as the phase of its drain retries falls, and only at 3 cycles is
+# the expired entry still in its place. The residues were found on the RTL. The chain runs for about 70 cycles and
+# gets its count change 20 cycles after the request, while its two entries swap.
+STASH_RESIDUES = [8, 28, 8, 28, 8, 28, 8, 28]
+ALIGN_PERIOD = 40
+CHAIN_DELAY = 20
 
 SERVER_NET = 0x0A000000
 CLIENT_NET = 0x0A010000
@@ -142,6 +152,9 @@ def apply_action(model, action):
         return model.block_reports(action[1])
     if kind == "release_reports":
         return model.release_reports()
+    if kind == "stash_delay":
+        model.stash_delay = action[1]
+        return None
     raise ValueError(kind)
 
 
@@ -181,10 +194,7 @@ class Builder:
     # MODEL ACTIONS
     def act(self, kind, *arguments):
         self.actions.append((kind,) + arguments)
-        result = apply_action(self.model, (kind,) + arguments)
-        if self.model.free_choices:
-            raise RuntimeError(f"{self.name}: a kick-out chain meets a static entry at cycle {self.cycle}")
-        return result
+        return apply_action(self.model, (kind,) + arguments)
 
     def live_keys(self):
         return {entry.key for entry in self.model.pinholes.live_entries(self.model.now)}
@@ -421,6 +431,12 @@ class Builder:
         self.cycle = self.mark_cycle + cycles
         self.auto_settle()
 
+    def align(self, period, residue):
+        """Waits for a bench cycle of the given residue, which fixes the phase of the slot frame and the time-base
+        clock for what follows."""
+        self.words.append(word(OP_ALIGN, (period << 16) | residue))
+        self.cycle += period
+
     def ready(self, verdict=100, report=100, duration=0):
         """With a duration, both ready inputs return to always high that many cycles later."""
         self.words.append(word(OP_READY, (duration << 16) | (report << 8) | verdict))
@@ -446,8 +462,9 @@ class Builder:
         if self.cycle < max(self.sd_busy, self.controller_busy):
             raise RuntimeError(f"{self.name}: time change while background work is pending at cycle {self.cycle}")
 
-    def tb_set(self, count, wait_driven=None, changes=True):
-        self.check_time_change()
+    def tb_set(self, count, wait_driven=None, changes=True, during_request=False):
+        if not during_request:
+            self.check_time_change()
         if wait_driven is None:
             wait_driven = self.tb_running
         self.tb_count = count & 0xFFFF
@@ -1086,8 +1103,8 @@ def run_sd_burst():
 
 
 def chain_meets_static(builder, flows):
-    """Tries the inserts on a copy of the table. A chain that meets a static entry has no defined outcome, and the
-    fill phase keeps its chains well short of the bound."""
+    """Tries the inserts on a copy of the table. The fill phase keeps its chains away from static entries and well
+    short of the bound, so that nothing reaches the stash before the stash tests."""
     table = m.PinholeTable()
     table.ways = [list(way) for way in builder.model.pinholes.ways]
     table.stash = list(builder.model.pinholes.stash)
@@ -1253,6 +1270,123 @@ def run_kickout():
     for flow in circle + walls + stashed + [static_hand] + rng.sample(learned, 40):
         b.packet(flow)
     b.read_counters(["PH_INSERT", "PH_FAIL", "HIT"])
+    return b
+
+
+# RUN: STASH EXPIRY
+def parity_rows(builder, count):
+    """Rows of one parity that are free in both ways, so that keys can pair any two of them."""
+    rng = builder.random
+    tables = builder.model.pinholes.ways
+    parity = rng.randrange(2)
+    rows = []
+    while len(rows) < count:
+        row = rng.randrange(512)
+        if bin(row).count("1") % 2 == parity and row not in rows and tables[0][row] is None and tables[1][row] is None:
+            rows.append(row)
+    return rows
+
+
+def static_request(builder, flow, sequence, residue=None, delay=None):
+    """A static add with the seconds count advanced while the controller executes it. With residue, the change is
+    issued just before the frame, which is sent at a bench cycle of that residue, and the whole request sees it. With
+    delay, the change is issued delay cycles after the frame, and only the stash step sees it."""
+    if residue is not None:
+        builder.align(ALIGN_PERIOD, residue)
+        builder.tb_set(builder.tb_count + 1, wait_driven=False, during_request=True)
+        builder.static(flow, sequence=sequence)
+    else:
+        builder.tb_set(builder.tb_count, changes=False)
+        builder.act("stash_delay", 1)
+        builder.static(flow, sequence=sequence)
+        builder.act("stash_delay", 0)
+        builder.wait(delay)
+        builder.tb_set(builder.tb_count + 1, during_request=True)
+    builder.quiet()
+    builder.wait(TIME_SETTLE)
+
+
+def run_stash_expiry():
+    b = Builder("stash_expiry", tb_start=5000, seed=61)
+    rng = b.random
+    vlan = 0x0E5
+    services = Services(b, vlan=vlan, count=2)
+    b.quiet()
+    solver = RowSolver(range(0, 32))
+
+    # WALLS
+    # Two static entries fill both homes of every stash key. For the chain, static entries sit in the way 1 home
+    # of the request and in the way 0 home of the second learned entry.
+    row0, row1 = free_rows(b)
+    walls = [solved_flow(b, solver, services, 1, False, row0, row1) for _ in range(2)]
+    chain_a, chain_b, chain_c, chain_d, spare_0, spare_1 = parity_rows(b, 6)
+    chain_walls = [solved_flow(b, solver, services, 1, False, spare_0, chain_c) for _ in range(2)]
+    chain_walls.append(solved_flow(b, solver, services, 1, True, chain_d, spare_1))
+    for flow in walls + chain_walls:
+        b.static(flow, sequence=0x90)
+        b.quiet()
+    fillers = [solved_flow(b, solver, services, 1, index % 2 == 1, row0, row1) for index in range(13)]
+    expiring = [solved_flow(b, solver, services, 0, index % 2 == 0, row0, row1) for index in range(len(STASH_RESIDUES))]
+    requests = [solved_flow(b, solver, services, 1, index % 2 == 0, row0, row1) for index in range(len(STASH_RESIDUES))]
+    first_learned = solved_flow(b, solver, services, 0, False, chain_a, chain_b)
+    second_learned = solved_flow(b, solver, services, 0, True, chain_d, chain_b)
+    chain_request = solved_flow(b, solver, services, 1, True, chain_a, chain_c)
+
+    def fill(path):
+        for index, flow in enumerate(fillers):
+            path.static(flow, sequence=0xA0 + index)
+            path.quiet()
+        path.probe(fillers, 0)
+
+    def section(path):
+        # EXPIRED STASH PLACE TAKEN
+        # The stash holds static entries and one learned entry with one second left. The count advances while a
+        # static add whose homes are both static is on its way to the stash. The rounds alternate between two
+        # phases, so that some of them reach the stash before the controller has dropped the expired entry.
+        depth = path.model.stash_depth
+        held = fillers[depth - 1]
+        for index, residue in enumerate(STASH_RESIDUES):
+            path.static(held, add=False, sequence=0xB0)
+            path.quiet()
+            subscribe_flows(path, services, [expiring[index]], 1)
+            path.quiet()
+            path.tb_step()
+            path.packet(expiring[index])
+            static_request(path, requests[index], 0xC0 + index, residue=residue)
+            path.packet(requests[index])
+            path.packet(expiring[index])
+            held = requests[index]
+        path.read_counters(["PH_INSERT", "PH_FAIL", "PH_AGED"])
+
+        # EXPIRED ENTRY IN HAND AT A FULL STASH
+        # Both learned entries have one second left. The static add displaces the first from its way 0 home, the
+        # first displaces the second, and the second, whose way 0 home is static, goes back and takes the first into
+        # hand again. The two swap in one row until the chain bound sends one of them to the full stash, and the
+        # count advances while they swap.
+        subscribe_flows(path, services, [first_learned, second_learned], 1)
+        path.quiet()
+        path.tb_step()
+        path.packet(first_learned)
+        path.packet(second_learned)
+        static_request(path, chain_request, 0xD0, delay=CHAIN_DELAY)
+        for flow in (chain_request, first_learned, second_learned, held):
+            path.packet(flow)
+        path.read_counters(["PH_INSERT", "PH_FAIL", "PH_AGED"])
+        path.settle()
+        path.read_counters(["PH_AGED"])
+
+        # BACK TO A STATE THAT DOES NOT DEPEND ON THE DEPTH
+        for flow in fillers[:depth - 1] + requests + [chain_request]:
+            path.static(flow, add=False, sequence=0xE0)
+            path.quiet()
+        path.settle()
+        path.config(m.OP_CLEAR_COUNTERS, 0xE1)
+        path.quiet()
+
+    b.depth_sections(fill, section)
+    for flow in walls + chain_walls + fillers + requests + [chain_request, first_learned, second_learned]:
+        b.packet(flow)
+    b.read_counters(["PH_INSERT", "PH_FAIL", "PH_AGED", "HIT"])
     return b
 
 
@@ -1953,6 +2087,7 @@ RUNS = {
     "reset_core": run_reset_core,
     "reset_tb": run_reset_tb,
     "time_lost": run_time_lost,
+    "stash_expiry": run_stash_expiry,
 }
 
 

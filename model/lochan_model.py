@@ -222,7 +222,7 @@ class InsertResult:
     moves: int = 0
     failed: Entry = None
     stashed: bool = False
-    static_mid_chain: bool = False
+    aged: list = field(default_factory=list)
 
 
 class PinholeTable:
@@ -253,7 +253,11 @@ class PinholeTable:
         entry = self.ways[way][row]
         return entry is None or not entry.live(now)
 
-    def insert(self, key, static, expiry, now, on_overwrite=None):
+    def insert(self, key, static, expiry, now, on_overwrite=None, stash_now=None):
+        """stash_now is the time at which the stash step judges liveness, later than now when the seconds count
+        advances while the chain runs."""
+        if stash_now is None:
+            stash_now = now
         current = self.find_live(key, now)
         if current is not None:
             if static:
@@ -276,26 +280,37 @@ class PinholeTable:
         result = InsertResult("insert")
         first = [self.ways[way][rows[way]] for way in (0, 1)]
         if first[0].static and first[1].static:
-            return self.to_stash(hand, result)
+            return self.to_stash(hand, result, stash_now)
         way = 0 if not first[0].static else 1
         victim = first[way]
         self.ways[way][rows[way]] = hand
         hand = victim
         result.moves = 1
+
+        # Way the entry in hand came from
         while True:
-            way = 1 - way
-            row = self.homes(hand.key)[way]
-            occupant = self.ways[way][row]
-            if occupant is None or not occupant.live(now):
-                self.write(way, row, hand, on_overwrite)
-                return result
-            if occupant.static:
-                result.static_mid_chain = True
-                return self.to_stash(hand, result)
             if result.moves >= self.max_moves:
-                return self.to_stash(hand, result)
-            self.ways[way][row] = hand
-            hand = occupant
+                return self.to_stash(hand, result, stash_now)
+            other = 1 - way
+            row = self.homes(hand.key)[other]
+            occupant = self.ways[other][row]
+            if occupant is None or not occupant.live(now):
+                self.write(other, row, hand, on_overwrite)
+                return result
+            if not occupant.static:
+                self.ways[other][row] = hand
+                hand = occupant
+                way = other
+                result.moves += 1
+                continue
+
+            # Other home static: back over the home it came from, whose entry is taken whatever its liveness.
+            came = self.homes(hand.key)[way]
+            previous = self.ways[way][came]
+            if previous is None or previous.static:
+                return self.to_stash(hand, result, stash_now)
+            self.ways[way][came] = hand
+            hand = previous
             result.moves += 1
 
     def meets_static_in_chain(self, key, now):
@@ -328,12 +343,21 @@ class PinholeTable:
             on_overwrite(old)
         self.ways[way][row] = entry
 
-    def to_stash(self, hand, result):
+    def to_stash(self, hand, result, now):
         if len(self.stash) < self.stash_depth:
             self.stash.append(hand)
             result.stashed = True
-        else:
+            return result
+        expired = [index for index, entry in enumerate(self.stash) if not entry.live(now)]
+        if expired:
+            result.aged.append(self.stash[expired[0]])
+            del self.stash[expired[0]]
+            self.stash.append(hand)
+            result.stashed = True
+        elif hand.live(now):
             result.failed = hand
+        else:
+            result.aged.append(hand)
         return result
 
     def delete(self, key):
@@ -585,7 +609,7 @@ class Firewall:
         self.drain_reversed = drain_reversed
         self.reports = []
         self.verdicts = []
-        self.free_choices = []
+        self.stash_delay = 0
         self.core_reset()
         self.tb_running = True
         self.tb_count = 0
@@ -704,16 +728,17 @@ class Firewall:
     # PINHOLE REQUESTS
     def pinhole_insert(self, key, static, ttl=0):
         expiry = 0 if static else self.expiry_for(ttl)
-        result = self.pinholes.insert(key, static, expiry, self.now, self.overwritten)
-        if result.static_mid_chain:
-            self.free_choices.append(key)
+        stash_now = (self.now + self.stash_delay) & 0xFFFF
+        result = self.pinholes.insert(key, static, expiry, self.now, self.overwritten, stash_now)
+        own_aged = any(entry.key == key for entry in result.aged)
         if result.kind != "insert":
             self.counters.add("PH_REFRESH")
-        elif result.failed is None or result.failed.key != key:
+        elif not own_aged and (result.failed is None or result.failed.key != key):
             self.counters.add("PH_INSERT")
         if result.failed is not None:
             self.counters.add("PH_FAIL")
             self.report(ph_fail_message(result.failed))
+        self.counters.add("PH_AGED", len(result.aged))
         return result
 
     # VERDICTS

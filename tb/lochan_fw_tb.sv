@@ -12,6 +12,7 @@ module lochan_fw_tb;
   localparam logic [7:0] OP_WAIT       = 8'h10;
   localparam logic [7:0] OP_MARK       = 8'h11;
   localparam logic [7:0] OP_UNTIL      = 8'h12;
+  localparam logic [7:0] OP_ALIGN      = 8'h13;
   localparam logic [7:0] OP_TB_SET     = 8'h20;
   localparam logic [7:0] OP_TB_RUN     = 8'h21;
   localparam logic [7:0] OP_TB_CLOCK   = 8'h22;
@@ -795,6 +796,11 @@ module lochan_fw_tb;
             fail($sformatf("schedule overrun: %0d cycles after the mark, due at %0d", cycle - mark_cycle, command[31:0]));
           end
           while (cycle < mark_cycle + longint'(command[31:0]) && !core_reset_hit) begin
+            idle_step();
+          end
+        end
+        OP_ALIGN: begin
+          while (cycle % longint'(command[31:16]) != longint'(command[15:0]) && !core_reset_hit) begin
             idle_step();
           end
         end

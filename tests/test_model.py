@@ -194,6 +194,67 @@ class TableTest(unittest.TestCase):
         self.assertEqual(table.insert(key, False, 90, 0).kind, "noop_on_static")
         self.assertTrue(table.find_live(key, 40).static)
 
+    def stash_of_two(self):
+        table = m.PinholeTable(stash_depth=2)
+        for key in self.keys(2, 40, 12):
+            table.insert(key, True, 0, 0)
+        stashed = self.keys(2, 40, 12)
+        table.insert(stashed[0], True, 0, 0)
+        table.insert(stashed[1], False, 7, 5)
+        return table, stashed
+
+    def test_expired_stash_place_is_taken(self):
+        table, stashed = self.stash_of_two()
+        new = self.keys(1, 40, 12)[0]
+        result = table.insert(new, True, 0, 6, stash_now=7)
+        self.assertTrue(result.stashed)
+        self.assertEqual([entry.key for entry in result.aged], [stashed[1]])
+        self.assertTrue(table.lookup(new, 7) and table.lookup(stashed[0], 7))
+        self.assertEqual(table.age(7), 0)
+
+    def test_live_entry_fails_at_a_full_stash(self):
+        table, stashed = self.stash_of_two()
+        new = self.keys(1, 40, 12)[0]
+        result = table.insert(new, True, 0, 6)
+        self.assertEqual((result.failed.key, result.aged), (new, []))
+        self.assertTrue(table.lookup(stashed[1], 6))
+
+    def test_expired_hand_is_dropped_without_failure(self):
+        table = m.PinholeTable(stash_depth=1)
+        for key in self.keys(2, 40, 12) + self.keys(1, 40, 12):
+            table.insert(key, True, 0, 0)
+        learned = self.keys(1, 34, 12)[0]
+        table.insert(learned, False, 9, 0)
+        self.assertEqual(table.ways[0][34].key, learned)
+        request = self.keys(1, 34, 12)[0]
+        result = table.insert(request, True, 0, 8, stash_now=9)
+        self.assertEqual((result.failed, [entry.key for entry in result.aged]), (None, [learned]))
+        self.assertEqual(table.ways[0][34].key, request)
+
+    def swapping_pair(self, max_moves):
+        """Two learned entries share their way 1 home, and the second has a static way 0 home. A static request
+        over the first starts a chain in which the two swap in that row."""
+        table = m.PinholeTable(stash_depth=1, max_moves=max_moves)
+        table.stash = [m.Entry(self.rng.getrandbits(109), 0, True)]
+        for key in self.keys(2, 5, 6) + self.keys(1, 9, 10):
+            table.insert(key, True, 0, 0)
+        first = self.keys(1, 17, 18)[0]
+        second = self.keys(1, 9, 18)[0]
+        table.insert(first, False, 9, 0)
+        table.insert(second, False, 9, 0)
+        self.assertEqual((table.ways[0][17].key, table.ways[1][18].key), (first, second))
+        return table, first, second, self.keys(1, 17, 6)[0]
+
+    def test_entries_swap_in_one_row_until_the_bound(self):
+        table, first, second, request = self.swapping_pair(16)
+        result = table.insert(request, True, 0, 8)
+        self.assertEqual((result.moves, result.failed.key), (16, second))
+        self.assertEqual((table.ways[0][17].key, table.ways[1][18].key), (request, first))
+        table, first, second, request = self.swapping_pair(15)
+        result = table.insert(request, True, 0, 8, stash_now=9)
+        self.assertEqual((result.moves, result.failed, [entry.key for entry in result.aged]), (15, None, [first]))
+        self.assertEqual(table.ways[1][18].key, second)
+
     def test_expired_rows_are_free(self):
         table = m.PinholeTable()
         old = self.keys(1, 30, 9)[0]

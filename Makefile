@@ -17,7 +17,7 @@ FLOORPLAN_KEY := $(call stage_key,flow/load.tcl flow/floorplan.tcl flow/check.tc
 PDN_KEY := $(call stage_key,flow/load.tcl flow/pdn.tcl,$(FLOORPLAN_KEY))
 PLACE_KEY := $(call stage_key,flow/load.tcl flow/ports.tcl flow/place.tcl $(FUNC_SDC),$(PDN_KEY) $(SET_RC_TCL) $(PLACE_DENSITY) $(TIMING_DRIVEN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 STITCH_KEY := $(call stage_key,flow/load.tcl flow/stitch.tcl,$(PLACE_KEY) $(TIEHI_CELL) $(MIN_BUFFER_CELL))
-CTS_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/cts.tcl flow/trunk_plan.tcl $(FUNC_SDC),$(STITCH_KEY) $(CTS_INPUT) $(FAST_LIBS) $(HOLD_MARGIN) $(SETUP_MARGIN))
+CTS_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/cts.tcl flow/trunk_plan.tcl $(FUNC_SDC),$(STITCH_KEY) $(CTS_INPUT) $(FAST_LIBS) $(HOLD_MARGIN) $(SETUP_MARGIN) $(GRT_SETUP_MARGIN))
 GRT_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/grt.tcl flow/layer_rc.tcl $(FUNC_SDC),$(CTS_KEY) $(LAYER_ADJUSTMENTS) $(GRT_SETUP_MARGIN) $(HOLD_MARGIN))
 ROUTE_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/route.tcl,$(GRT_KEY) $(FILL_CELLS))
 REPAIR_KEY := $(call stage_key,flow/load.tcl flow/repair.tcl flow/ports.tcl flow/trunk_plan.tcl flow/extract.tcl flow/route_repair.tcl flow/route_antennas.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
@@ -35,7 +35,7 @@ define run_stage
 	@touch $(STAMPS)/$(1).$(3)
 endef
 
-.PHONY: synth scan floorplan pdn place stitch cts grt route repair eco final gds views clock-checks clock-checks-bad power-sources signoff scan-sim-final constraints check check-damaged flow-ci clean ci model scan-sim xcheck
+.PHONY: synth scan floorplan pdn place stitch cts grt route repair eco final gds views gate-enables clock-checks clock-checks-bad power-sources signoff scan-sim-final constraints check check-damaged flow-ci clean ci model scan-sim xcheck
 
 # STAGES
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
@@ -159,8 +159,17 @@ clock-checks-bad: views
 signoff: gds views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k clock-checks clock-checks-bad scan-sim-final xcheck || status=1; \
+	$(MAKE) -k clock-checks clock-checks-bad scan-sim-final xcheck gate-enables || status=1; \
 	exit $$status
+
+# Each gate's enable setup slack against the gate's own clock arrival, on the sign-off run's
+# extraction at the slow corner.
+SIGNOFF_SPEF := build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
+gate-enables:
+	@mkdir -p $(BUILD)/reports
+	CLOCK_ODB=$(BUILD)/final.odb CLOCK_SPEF=$(SIGNOFF_SPEF) $(OPENROAD) -log $(LOGS)/gate_enables.log flow/gate_enables.tcl > $(LOGS)/gate_enables.out 2>&1 \
+	  || { tail -5 $(LOGS)/gate_enables.out; exit 1; }
+	grep '^INFO' $(LOGS)/gate_enables.out | tee $(BUILD)/reports/gate_enables.txt
 
 # The scan flush on the final netlist, and on a copy with one chain broken, which must fail.
 scan-sim-final: final
@@ -216,3 +225,5 @@ scan-sim: stitch
 xcheck: synth
 	tests/xcheck/xcheck.sh
 	tests/xcheck/xcheck.sh --break
+
+include flow/fit.mk

@@ -420,12 +420,16 @@ The clock enters at the south-west corner. A hand-placed trunk runs from the
 port east along the south edge to the seam between the logic column and the
 SRAM column, then north along the seam, with one branch east into each SRAM
 channel. Trunk buffers stand along the logic column's east edge, because the
-20 um seam is macro halo.
+20 um seam is macro halo. The seam is a small tree, not a chain: the buffer at
+its south end feeds the pinhole seam buffer and, directly, the offer seam
+buffer, which feeds the SD seam buffer. Each channel branch has a buffer in
+line with each half's clock pin, except the SD branch, whose first buffer
+stands at the middle of the channel.
 
 Six regional gates (``sg13g2_slgcp_1`` in ``lochan_clock_gate``, with ``SCE``
-tied to ``scan_en``) hang from the trunk, one per region. A gate of a channel
-region sits at the middle of its channel branch, and a gate of a logic-column
-region sits on a short spur at the middle of its region. The gates carry all
+tied to ``scan_en``) hang from the trunk, one per region. Each gate stands at
+the centroid of its flops and takes its clock from the nearest trunk buffer in
+its own band (the logic column or one channel). The gates carry all
 ``clk_core`` flops except these, which hang from ungated taps of the trunk:
 
 * the parser's input register and ``tap_tready``,
@@ -494,12 +498,13 @@ Each enable flop is placed beside its gate, and its output goes to ``GATE``
 through a short wire with no logic. The decode sits in front of the enable
 flop, where it has a full register-to-register cycle. The enable flop itself
 is an ungated register. The skew limit keeps it near the register latency
-(2.75 ns in version 4 of the trunk plan), while its gate's clock arrives at
-0.8 to 1.3 ns. The enable path therefore loses the gate's latency advantage
+(2.55 ns in version 6 of the trunk plan), while its gate's clock arrives at
+0.7 to 1.0 ns. The enable path therefore loses the gate's latency advantage
 from its cycle, and it still meets setup against its own gate's clock arrival
 with a wide margin and no exception. The table was worked for an enable flop
-at 2.60 ns and a gate at 1.30 ns; with 2.75 and 0.80 ns the setup slack is
-about +4.8 ns.
+at 2.60 ns and a gate at 1.30 ns; with 2.55 and 0.70 ns the setup slack is
+about +4.7 ns. The clock scripts list each gate's enable setup slack against
+its own clock arrival on the routed database.
 
 .. list-table:: Enable path at the slow corner
    :header-rows: 1
@@ -542,152 +547,176 @@ the tree that it planned was built:
 * version 3, for run 8, with band buffers, a routed allowance and the stats
   gate's target from run 7;
 * version 4, before run 9, with the register target and the gate targets from
-  run 8's routed band trees (``runs/``).
+  run 8's routed band trees;
+* version 5, for the frozen outline, before its first tree, from the trunk
+  model with run 14's routed stage delays;
+* version 6, before the second tree on the frozen outline, from the first
+  trees on it (``runs/``).
 
-The model behind the targets:
+Once a version is committed, routed latencies are brought to it by work on the
+tree. If a version proves wrong, the next one is written before the next tree
+is built, with the reason.
 
-* the port and its wire to the first trunk buffer take 0.03 ns,
-* each ``sg13g2_buf_16`` trunk stage takes 0.10 ns over spans of 350 to 800 um,
-  wire included (run 6 routed them at about 0.10 ns, runs 7 and 8 at 0.13 to
-  0.22 ns),
-* a gate or pin below its target gets ``sg13g2_buf_2`` pads of 0.10 ns each in
-  front of it (0.11 to 0.13 ns routed), so each target is at least its
-  unpadded trunk latency.
+Trunk model
+-----------
+
+The model behind versions 5 and 6, from run 14's routed trunk at the slow
+corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Stage
+     - Latency (ns)
+   * - Port and its wire to the first trunk buffer
+     - 0.03
+   * - ``sg13g2_buf_16`` trunk stage, spans up to 950 um on Metal4 and Metal5
+     - 0.19 (run 14: 0.13 to 0.29)
+   * - Gate cell ``sg13g2_slgcp_1``
+     - 0.19
+   * - Gate driver and band buffer, ``sg13g2_buf_16``
+     - 0.17 and 0.15
+   * - Tree level below a band buffer (six levels for 1,000 flops or more)
+     - 0.14
+   * - ``sg13g2_buf_2`` pad, in front of a gate
+     - 0.115, 0.21
 
 Placement estimates of the trunk ran 0.07 to 0.21 ns faster than the routed
 wires in runs 7 and 8. The tree stage therefore pads each gate and SRAM pin to
 its target less a routed allowance of 0.10 ns, and the post-route repair adds
 a pad wherever the extracted latency is still more than half a pad short of
 its target. A pad in front of a gate also drives the wire on to the gate's
-ungated tap: run 11 routed two such pads at 0.211 and 0.217 ns (parse and
-insert gates), where 0.115 ns had been counted, and the insert gate's pad,
-planned for a shortfall of 0.058 ns, left the gate 0.159 ns over its target
-and its ungated tap at 3.001 ns. The post-route repair therefore counts
-0.21 ns for a gate pad and 0.115 ns for any other.
+ungated tap, and run 11 routed two such pads at 0.211 and 0.217 ns, so the
+post-route repair counts 0.21 ns for a gate pad and 0.115 ns for any other.
 
 Under each gate come the gate cell and its driver, then one band buffer in
 each band that holds the gate's flops (the logic column west of the SRAMs, and
 each SRAM channel), then a tree with clusters of eight below each band buffer.
 The bands keep every tree on one side of the SRAM strips, which a routed clock
-wire can cross only through the 20 um gap between a strip's halves or round
-its west end; in run 7 the trees that crossed gave the latest leaves, up to
-0.9 ns behind their region's mean, and in run 8 every band stayed within about
-0.1 ns of its own mean. Every tree root is padded to the register target: at
-the tree stage to the target less a tree allowance of 0.40 ns, on placement
+wire can cross only through the gap between a strip's halves or round its west
+end; in run 7 the trees that crossed gave the latest leaves, up to 0.9 ns
+behind their region's mean. Every tree root is padded to the register target:
+at the tree stage to the target less a tree allowance of 0.40 ns, on placement
 estimates, since run 8's band trees routed between 0.09 ns earlier and 0.44 ns
-later than estimated (0.63 ns for the one band that the offer gate feeds across
-offer way 1), and after routing to the target itself, on the extraction.
+later than estimated, and after routing to the target itself, on the
+extraction.
 
-Run 8, with the register target at 2.35 ns, routed its band means at 2.11 to
-2.98 ns; pads can bring a band up to the target but never down. The latest
-band that no gate pad delays is the SD gate's 1,365 flops in the SD channel,
-at 2.75 ns (1.28 ns at the gate, 1.47 ns below it). Version 4 therefore plans
-the registers at 2.75 ns, and the gates that had pads in front of them and late
-bands below them (parse, insert, offer) lose those pads: their targets are
-their unpadded latencies, the placement estimate plus the 0.14 to 0.20 ns that
-routing added in runs 7 and 8. With every band within about 0.1 ns of its mean,
-the latest register should arrive by about 2.85 ns, under the 3.0 ns insertion
-limit, with a register skew near 0.3 ns.
+Versions 5 and 6
+----------------
 
-The SRAM clock pins stay at 1.95 ns, 0.80 ns before the registers that capture
-their read data (0.40 ns in versions 1 to 3), so that the read path, the
-tightest path of the block (see SRAM timing), gains that time, and the macros'
-input hold shrinks. Their address and data inputs come straight from registers
-and lose the same time from a full cycle. A leaf ``sg13g2_buf_4`` stands just
-outside the halo in line with each ``A_CLK`` pin, 386.4 um from the macro's
-west edge.
+Run 14's latest register, at 2.978 ns, 22 ps inside the insertion limit, was
+an SD walker register. The SD gate sat behind seven trunk stages (1.27 ns
+routed, one stage of 0.29 ns behind a seam buffer with six loads), its driver
+and band buffer were ``sg13g2_buf_8`` at 0.25 ns each, and six tree levels
+followed. The frozen outline adds about 160 um to the south run and 110 um to
+the seam. Version 5 therefore changed the trunk before any tree was built on
+the new outline:
 
-.. list-table:: Trunk plan, version 4
+* the offer seam buffer is fed from the south seam buffer directly, not
+  through the pinhole seam buffer,
+* the SD branch starts at the middle of the SD channel, with no buffer in line
+  with the low half's clock pin,
+* gate drivers, band buffers and ungated taps are ``sg13g2_buf_16``,
+* each gate and SRAM leaf takes its clock from a trunk buffer in its own band.
+
+With every stage at 0.19 ns, the SD band came to
+0.03 + 5 x 0.19 + 0.19 + 0.17 + 0.15 + 6 x 0.14 = 2.33 ns, about 2.36 ns with
+the longer wires, the latest band that no pad delays. Version 5 put the
+registers at 2.45 ns, the gates at 0.62 to 1.01 ns and the SRAM pins at
+1.65 ns.
+
+The first tree on the frozen outline (trial 30, ``runs/``) proved the model
+wrong. Its seam and branch buffers with four to six loads took 0.29 to 0.32 ns,
+the SD band came to 2.41 ns on placement estimates, which would route at about
+2.7 ns, and the offer and SD gates stood within 0.1 ns of their targets before
+routing adds its 0.06 to 0.14 ns. Version 6 was written before the next tree.
+It feeds each channel's gate from the seam buffer that starts its channel's
+branch, on a spur of up to 700 um, which spares it the branch's stages, and it
+takes its figures from the tree of trial 31, built that way:
+
+* each gate target is that tree's placement estimate, plus the gain of the
+  same gate from estimate to route in run 14 (0.06 to 0.14 ns, 0.01 ns less
+  for the offer and SD gates); the tree
+  stage then pads no gate, since each stands less than half a pad below its
+  target less the routed allowance,
+* the register target is the SD band, the latest that no pad delays, at
+  2.26 ns estimated plus the 0.30 ns by which run 14's SD band routed later
+  than its estimate: 2.55 ns,
+* the SRAM clock pins stay 0.80 ns before the registers, at 1.75 ns.
+
+With the bands within 0.15 ns of their mean, as in run 14, the latest register
+is planned at 2.70 ns, 0.30 ns inside the limit. The early SRAM clock gives the
+read path, the tightest path of the block (see SRAM timing), that time and
+shrinks the macros' input hold. Their address and data inputs come straight
+from registers and lose the same time from a full cycle. A leaf
+``sg13g2_buf_4`` stands just outside the halo in line with each ``A_CLK`` pin,
+386.4 um from the macro's west edge.
+
+.. list-table:: Trunk plan, version 6
    :header-rows: 1
-   :widths: 26 16 12 22 24
+   :widths: 34 30 16 20
 
    * - Sink
-     - Trunk length (um)
-     - Trunk buffers
-     - Unpadded, estimated (routed) (ns)
+     - Trunk stages from the port
+     - Estimate, trial 31 (ns)
      - Target (ns)
    * - Gate lookup (1,139 flops)
-     - 1,500
-     - 3
-     - 0.51
-     - 1.16 (5 pads)
+     - south, seam south, seam pinhole
+     - 0.59
+     - 0.65
    * - Gate parse (634 flops)
-     - 1,790
-     - 4
-     - 0.72 (about 0.86)
-     - 0.87
-   * - Gate insert (1,438 flops)
-     - 1,750
-     - 4
-     - 0.70 (about 0.84)
-     - 0.85
-   * - Gate sd (1,520 flops)
-     - 2,900
-     - 7
-     - 1.15 (1.28)
-     - 1.24
-   * - Gate offer (530 flops)
-     - 2,360
-     - 5
-     - 0.90 (about 1.09)
-     - 1.04
+     - south, seam south, seam offer
+     - 0.65
+     - 0.72
    * - Gate stats (2,155 flops)
-     - 1,850
-     - 4
-     - 0.72 (0.80)
-     - 0.80
-   * - Pinhole ways, low halves (2 pins)
-     - 1,670
-     - 4 and the leaf
-     - 0.85
-     - 1.95
-   * - Pinhole ways, high halves (2 pins)
-     - 2,470
-     - 5 and the leaf
-     - 1.00
-     - 1.95
-   * - Offer ways, low halves (2 pins)
-     - 2,110
-     - 5 and the leaf
-     - 1.02
-     - 1.95
-   * - Offer ways, high halves (2 pins)
-     - 2,910
-     - 6 and the leaf
-     - 1.17
-     - 1.95
-   * - SD buffer, low half
-     - 2,570
-     - 6 and the leaf
-     - 1.15
-     - 1.95
-   * - SD buffer, high half
-     - 3,370
-     - 8 and the leaf
-     - 1.40
-     - 1.95
+     - as parse
+     - 0.65
+     - 0.72
+   * - Gate insert (1,439 flops)
+     - as lookup, spur into the pinhole channel
+     - 0.60
+     - 0.67
+   * - Gate offer (530 flops)
+     - as parse, spur into the offer channel
+     - 0.68
+     - 0.81
+   * - Gate sd (1,520 flops)
+     - as parse, seam SD, spur into the SD channel
+     - 0.86
+     - 0.99
+   * - Pinhole ways, low and high halves
+     - 4 and 5, and the leaf
+     - 0.92 and 1.08 unpadded
+     - 1.75
+   * - Offer ways, low and high halves
+     - 4 and 5, and the leaf
+     - 1.00 and 1.15 unpadded
+     - 1.75
+   * - SD buffer, low and high halves
+     - 5 and 6, and the leaf
+     - 1.21 and 1.32 unpadded
+     - 1.75
    * - Registers
      -
-     -
-     -
-     - 2.75
+     - SD band 2.26
+     - 2.55
 
-The stats gate stands at its flops' centroid in the logic column, on the
-third seam buffer's net. Earlier versions had these gate targets, for lookup,
-parse, insert, sd, offer and stats: version 1 1.27, 1.38, 1.28, 1.22, 1.41 and
-1.14 ns; version 2 1.16, 1.27, 1.16, 1.24, 1.24 and 0.53 ns; version 3 as
-version 2 with stats at 0.80 ns. Versions 1 to 3 planned the registers at
-2.35 ns.
+Earlier versions had these gate targets, for lookup, parse, insert, sd, offer
+and stats: version 1 1.27, 1.38, 1.28, 1.22, 1.41 and 1.14 ns; version 2 1.16,
+1.27, 1.16, 1.24, 1.24 and 0.53 ns; version 3 as version 2 with stats at
+0.80 ns; version 4 1.16, 0.87, 0.85, 1.24, 1.04 and 0.80 ns; version 5 0.62,
+0.62, 0.81, 1.01, 0.82 and 0.62 ns. Versions 1 to 3 planned the registers at
+2.35 ns and the SRAM pins at 1.95 ns, version 4 at 2.75 and 1.95 ns, version 5
+at 2.45 and 1.65 ns.
 
 The limits are 3.0 ns of insertion delay to every sink, SRAM pins included,
 0.6 ns of skew over the ``clk_core`` registers, and routed gate latency within
-150 ps of its target. With registers at 2.75 ns, the latest register may come
-0.25 ns after the mean before the insertion limit binds. Our clock scripts
-(``flow/clock_insertion.tcl``, ``flow/clock_skew.tcl``,
-``flow/clock_gate_share.tcl``, ``flow/clock_trunk.tcl``) measure all four
-figures on the routed database, report the skew with the SRAM pins included
-too, and list the planned and routed latency of every gate and SRAM pin side
-by side for the hand-off.
+150 ps of its target. Our clock scripts (``flow/clock_insertion.tcl``,
+``flow/clock_skew.tcl``, ``flow/clock_gate_share.tcl``,
+``flow/clock_trunk.tcl``) measure all four figures on the routed database,
+report the skew with the SRAM pins included too, and list the planned and
+routed latency of every gate and SRAM pin side by side for the hand-off.
 
 SRAM timing
 ===========
@@ -777,17 +806,80 @@ plus one period, less ``A_WEN`` setup 0.85 and uncertainty), which leaves about
 2 ns.
 
 The SRAM views limit an output's load to 64 fF and an input's slope to
-0.5952 ns. The routed repair judges a net on an estimate of its wire, which
-misses the way that routes bend round the macros and their halos, and run 11
-ended with 39 SRAM outputs and 16 SRAM inputs over these limits at the slow
-corner, unchanged by a third round. In each round of the routed repair, every
-SRAM pin whose extracted net is over its limit at the slow corner therefore
-gets an ``sg13g2_buf_2`` of its own, just outside the halo in line with the
-pin: an output's buffer drives all of its loads, an input's drives that pin
-alone, and the setup repair may not take these buffers out. On run 11's route
-the first round buffered 76 pins; buffering every pin over three quarters of
-its limit (164 pins, 117 in the offer channel) congested the offer channel,
-and a net there came back with 0.48 pF.
+0.5952 ns. Every read register stands in line with its output pin during
+global placement (see Logic column), so an ``A_DOUT`` net is a few tens of um
+long. The global-route repair works to 10% inside every library limit, SRAM
+pins included, on wire values fitted to the extraction (see Wire estimates).
+The routed repair judges a net that it changes on an estimate, and run 11 ended
+with 39 SRAM outputs and 16 SRAM inputs over these limits at the slow corner,
+unchanged by a third round. In each round of the routed repair, every SRAM pin
+whose extracted net at the slow corner is over 90% of its limit therefore gets
+an ``sg13g2_buf_2`` of its own, just outside the halo in line with the pin: an
+output's buffer drives all of its loads, an input's drives that pin alone, and
+the setup repair may not take these buffers out. The 10% leave sign-off's
+extraction a margin; run 14, which buffered only pins over the limit itself,
+ended with pins at 97% of their limits (61.9 fF and 0.587 ns). On run 11's
+route, buffering every pin over three quarters of its limit (164 pins, 117 in
+the offer channel of that floorplan) congested the offer channel, and a net
+there came back with 0.48 pF.
+
+Wire estimates
+--------------
+
+Runs 11 to 14 lost 0.9 to 1.1 ns of setup between the global-route estimate
+and the extraction of the detailed route, which took three routed repair
+rounds and an ECO stage to win back. On run 14's ten worst paths the loss was
+2.25 ns on the lookup compare paths and 1.0 to 1.3 ns on the offer paths. It
+came from two causes. The platform's layer values give Metal5 0.086 fF/um where
+the extraction finds 0.200 fF/um, and global route puts long nets behind small
+gates on Metal5 (a ``nor3_1`` read 26 fF estimated against 74 fF extracted,
+and its stage 0.59 ns against 1.48 ns): 1.43 ns on the lookup paths. The
+estimate also left out the 1.12 capacitance scale of the slow corner, 0.43 to
+0.48 ns on every path. Detours were no cause (routed nets were 0.91 times their
+global-route length), nor were cell changes.
+
+The global-route stage therefore takes layer values fitted by least squares to
+the extraction of run 14's detailed route (26,432 nets, ``flow/layer_rc.tcl``,
+written by ``make layer-rc-fit``), with each corner's capacitance scale and the
+routed vias counted into the resistance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Layer
+     - R, platform (ohm/um)
+     - R, fitted
+     - C, platform (fF/um)
+     - C, fitted (nominal)
+   * - Metal2
+     - 2.535
+     - 2.73
+     - 0.169
+     - 0.157
+   * - Metal3
+     - 1.543
+     - 1.21
+     - 0.183
+     - 0.191
+   * - Metal4
+     - 0.631
+     - 0.767
+     - 0.166
+     - 0.159
+   * - Metal5
+     - 0.684
+     - 0.928
+     - 0.086
+     - 0.200
+
+With these values run 14's global-routed database reads the ten paths at
+-0.82 to -0.31 ns against -1.10 to -0.72 ns extracted. The 0.28 to 0.41 ns
+that remain sit on small gates driving nets in full bundles (0.23 to 0.26 fF/um)
+with twice the global route's vias, so the global-route repair works to a setup
+margin of 0.30 ns. The clock nets read 0.2 to 0.3 ns late with these values;
+the tree stage keeps the platform's values, on which the trunk model's
+allowances were measured.
 
 The repair rounds may not resize a register, and they judge the nets that they
 change on a wire-load model, so a register output on a long routed net can
@@ -847,16 +939,28 @@ Each timing exception has a written reason beside it:
 * The registered Gray count and the flag into their first synchronizer flops
   get ``set_max_delay -ignore_clock_latency 8.0`` and ``set_false_path
   -hold``. The reason is given in Time base and the clock crossing.
-* ``rst_core_n`` and ``rst_tb_n`` into their reset synchronizers get the same
-  pair, because their assertion is asynchronous by design and their release
-  is timed from the synchronizer outputs.
+* ``rst_core_n`` and ``rst_tb_n`` into their reset synchronizers get
+  ``set_max_delay 8.0`` and ``set_false_path -hold``, because their assertion
+  is asynchronous by design and their release is timed from the synchronizer
+  outputs.
+
+The reset bound keeps the clock latency at both ends. The release leaves the
+chip within the 4.0 ns port budget after the mean clock arrival, as at any
+other port, and must reach the synchronizer's first stage by the next edge
+there. Its wire therefore has the period less the input delay and the
+recovery time, about 3.5 ns. Until run 14 the bound carried
+``-ignore_clock_latency``, which drops only the capture clock's latency, since
+an input delay counts from a register's clock arrival: the wire then had the
+period less the input delay and the whole clock latency, about 1.1 ns, and run
+14 met it by 0.114 ns.
 
 The ``shift`` constraints carry no such exception: there the reset ports are
 timed like any other port, and their synchronizer flops, clocked later than the
 mean arrival, missed the removal check by up to 0.085 ns (run 10). The routed
-repair, which runs under the ``func`` constraints and so cannot see those
-paths, puts one ``sg13g2_dlygate4sd3_1`` in front of each synchronizer's reset
-pins; the 8.0 ns bound from the reset ports leaves room for it.
+repair puts one ``sg13g2_dlygate4sd3_1`` in front of each synchronizer's reset
+pins, and every hold repair of the flow takes the reset ports' removal with the
+scan enable free and the same 0.08 ns margin as hold, which is how the reset
+pins reach the flops in shift (run 14 ended at +0.059 ns there, unrepaired).
 
 Every port that switches has a buffer of its own: a port whose net meets
 anything but one buffer, one delay cell or one register's ``D`` or ``Q`` gets
@@ -871,6 +975,10 @@ propagated mean arrival.
 Floorplan
 =========
 
+The outline was fixed at RTL freeze (see Outline at RTL freeze) and is the
+specification's: a die area of 4,370,000 to 4,381,000 um2 with an aspect
+ratio of 1.49 to 1.51.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -878,26 +986,25 @@ Floorplan
    * - Item
      - Size
    * - Die
-     - 2,400 x 1,600 um (3:2, long side east-west)
+     - 2,562 x 1,708 um (3:2, long side east-west, 4,375,896 um2)
    * - Core
-     - 2,340 x 1,560 um, inset 30 um east and west and 20 um north and south
-   * - Rows
-     - 412 rows of 3.78 um (1,557.36 um), 4,875 sites of 0.48 um across
+     - 2,501.76 x 1,663.20 um at (30.24, 22.68), 440 rows of 3.78 um and
+       5,212 sites of 0.48 um across
    * - Logic column
-     - x = 0 to 730.72 um for cells, west edge
+     - x = 0 to 832.48 um for cells, west edge
    * - SRAM column
-     - x = 750.72 to 2,339.68 um, two 784.48 um macros 20 um apart
+     - x = 852.48 to 2,501.44 um, two 784.48 um macros 80 um apart
    * - Macro halo
      - 20 um on every side, a placement blockage with no cells
 
 Core coordinates are used from here on. A die coordinate is the core
-coordinate plus (30, 20).
+coordinate plus (30.24, 22.68).
 
 SRAM column
 -----------
 
-The low half of each way sits on the west at x = 750.72 um and the high half
-on the east at x = 1,555.20 um. The east edge lies at 2,339.68 um, flush with
+The low half of each way sits on the west at x = 852.48 um and the high half
+on the east at x = 1,716.96 um. The east edge lies at 2,501.44 um, flush with
 the core edge to within one site. From south to north:
 
 .. list-table::
@@ -918,68 +1025,93 @@ the core edge to within one site. From south to north:
      -
      -
      - 191.34
-     - 320.00
+     - 356.76
    * - Pinhole way 1
      - ``u_ph_way1*`` macros
      - R0, pins down
-     - 511.34
+     - 548.10
      - 191.34
    * - Reserve
      -
      -
-     - 702.68
-     - 50.98
+     - 739.44
+     - 20.34
    * - Offer way 0
      - ``u_offer*way0*`` macros
      - MX, pins up
-     - 753.66
+     - 759.78
      - 118.78
    * - Offer channel
      -
      -
-     - 872.44
-     - 100.00
+     - 878.56
+     - 187.40
    * - Offer way 1
      - ``u_offer*way1*`` macros
      - R0, pins down
-     - 972.44
+     - 1,065.96
      - 118.78
    * - SD channel
      -
      -
-     - 1,091.22
-     - 350.00
+     - 1,184.74
+     - 357.50
    * - SD buffer
      - ``u_sd*`` macros
      - R0, pins down
-     - 1,441.22
+     - 1,542.24
      - 118.78
 
 The script finds the macros by master and instance name, places them at R0 or
 MX only, rounds each origin down to the site and row grid, and fixes them.
 Pinhole way 0 sits on the south core edge and the SD buffer on the north edge,
 each within one row. The pin edges of both ways of a table face their channel.
-What the channels leave over lies between pinhole way 1 and offer way 0, whose
-facing edges carry no pins. It is about 51 um, and about 43 um after rounding,
-and it is the reserve that the first synthesis gives to the channel that needs
-it. Metal5 straps cross each macro's Metal4 supply pins.
+Pinhole way 1 and offer way 0 face each other with edges that carry no pins,
+and the reserve between them keeps only their halos. Metal5 straps cross each
+macro's Metal4 supply pins.
 
-The macros block Metal1 to Metal4, and TopMetal1 carries only the grid, so
-the SRAM column has no vertical signal layer. Signals between channels (about
-650, mainly the learn, offer and failure-report paths) run north-south
-through the logic column, whose Metal2 and Metal4 offer about 3,000 vertical
-tracks across its 730 um.
+The macros block Metal1 to Metal4, and TopMetal1 carries only the grid, so a
+signal crosses an SRAM strip only round its west end or through the gap between
+its halves. In run 14, with halves 20 um apart, 338 signal nets joined two
+channels, and for 193 of them the gap was the shorter way; the gaps through
+pinhole way 1 and both offer ways were full (83 to 94% of their Metal2 and
+Metal4 tracks), and 300 to 380 nets passed each strip's west end. We therefore
+spend 60 um of the frozen outline's extra width on the gaps, which gives each
+about 250 vertical tracks on Metal2 and Metal4. The cost is a high half 60 um
+further east: its clock and data wires grow by that much, about 10 ps on a
+buffered trunk stage. The 40 um between the halos in a gap carry no rows,
+because rows that short stopped the grid's TopMetal1 straps (PDN-0215), so the
+gap holds wires only.
 
 Logic column
 ------------
 
 From south to north the logic column holds the time base beside the south
 pins, the lookup and verdict logic beside the verdict pins, the parser at the
-middle of the west edge beside the tap pins, and configuration, counters and
-report in the north-west corner under the report pins. The lookup's key,
-address and compare registers sit at the west end of the pinhole channel
-beside the row registers. Placement guidance by instance name is used only
-where the global placer does not place a unit near its pins by itself.
+middle of the west edge beside the tap pins, and the report output register
+under the report pins on the north edge. The lookup's key, address and compare
+registers sit at the west end of the pinhole channel beside the row registers.
+
+The global placer drops timing-driven mode in a design that has regions, so no
+unit is fenced. A few registers are fixed beside the pins that they serve while
+the global placer runs, and the placer draws their logic after them; they are
+released before legalization:
+
+* each register loaded by an SRAM read output, in line with its pin, in the
+  first or second row outside the halo (622 registers),
+* the time-base registers, the ``clk_tb`` reset synchronizer and both stages
+  of the crossing's synchronizers, in three rows beside the south time-base
+  pins,
+* the report output register, in two rows under the report pins.
+
+The SRAMs' data pins spread over each macro's whole width. In run 14 the
+placer pulled the read registers of the offer ways' low halves about 150 um
+west of their pins and those of the SD buffer's low half about 320 um east, and
+76 SRAM pins needed a buffer once routed. The configuration registers and the
+counters are left where timing-driven placement puts them, in the middle of the
+logic column: the counters sample event pulses from every region and the
+configuration registers are read by the parser, the lookup and both
+controllers. This replaces the earlier plan of a north-west corner for them.
 
 Area and utilization
 --------------------

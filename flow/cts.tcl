@@ -7,6 +7,13 @@ read_db $build/$::env(CTS_INPUT)
 read_constraints $::env(FUNC_SDC)
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layers {Metal4 Metal5}
+# Signal wires take the Metal2 and Metal3 values fitted to the extraction, with each corner's
+# capacitance scale (flow/layer_rc.tcl), so that the repair at the end of this stage sees what
+# global route will. The clock keeps the platform's values, on which the trunk model's
+# allowances were measured.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set_wire_rc -corner $corner -signal -resistance 1.97E-03 -capacitance [expr {1.74E-04 * $scale}]
+}
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -184,6 +191,14 @@ chain $seam_pinhole clock_pinhole [list [list $low_column $pinhole_y] [list $hig
 chain [lindex $seam_north 0] clock_offer [list [list $low_column $offer_y] [list $high_column $offer_y]]
 chain [lindex $seam_north 1] clock_sd [list [list [expr {($low_column + $high_column) / 2.0}] $sd_y] [list $high_column $sd_y]]
 
+# A gate in a channel takes its clock from the seam buffer that starts its channel's branch, on
+# a spur of up to 700 um, which spares it the branch's stages: in the first tree on the frozen
+# outline the SD band was the latest at 2.41 ns estimated, behind five trunk stages.
+set branch_roots [dict create \
+  [band_of $low_column $pinhole_y] $seam_pinhole \
+  [band_of $low_column $offer_y] [lindex $seam_north 0] \
+  [band_of $low_column $sd_y] [lindex $seam_north 1]]
+
 # REGIONAL GATES
 # Each gate goes to the centroid of the sinks on its gated clock, and its enable flop beside
 # it. Beside the gate, an ungated tap buffer on the same trunk net carries the region's ungated
@@ -210,7 +225,8 @@ foreach gate_pin $gate_pins {
   set x [expr {$sum_x / $count / $dbu}]
   set y [expr {$sum_y / $count / $dbu}]
   place_near $gate $x $y
-  set feed [nearest_node $x $y]
+  set band [band_of $x $y]
+  set feed [expr {[dict exists $branch_roots $band] ? [dict get $branch_roots $band] : [nearest_node $x $y]}]
 
   # The gate's own output drives only a buffer beside it, which then carries the tree.
   set gate_output [[$gate findITerm GCLK] getNet]
@@ -466,7 +482,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 repair_hold $::env(HOLD_MARGIN)
 
 # DETAILED PLACEMENT

@@ -1,8 +1,8 @@
 # Latencies are late arrivals of the rising clk_core edge at the slow corner, in ns, with the
 # 5% derate of the constraints, on extracted parasitics. The trunk wires are routed on Metal4
-# and Metal5. This is the fifth version of the plan, written for the frozen outline of
-# 2,562 x 1,708 um before its first tree was built, from the trunk model below; the stage
-# delays come from run 14's routed trunk (runs/).
+# and Metal5. This is the sixth version of the plan, for the frozen outline of 2,562 x 1,708 um.
+# The fifth was written before the first tree on that outline was built, from the trunk model
+# below with run 14's routed stage delays; the sixth corrects it from that tree (runs/).
 #
 # TRUNK MODEL
 #   port and its wire to the first buffer    0.03
@@ -26,36 +26,39 @@ set routed_allowance 0.10
 # trees routed 0.09 ns earlier to 0.44 ns later than their placement estimate.
 set tree_allowance 0.40
 #
-# Run 14's latest register (2.978 ns, in the SD channel) sat behind seven trunk stages to the SD
-# gate (1.27 ns), a gate driver and a band buffer of sg13g2_buf_8 (0.50 ns together) and six tree
-# levels. This version feeds the offer and SD seam buffers from the south seam buffer, drops the
-# SD branch's buffer in line with the low half's clock pin, and drives the gated trees with
-# sg13g2_buf_16. The SD gate then sits behind five stages:
-#   SD band    0.03 + 5 x 0.19 + 0.19 + 0.17 + 0.15 + 6 x 0.14 = 2.33, about 2.36 on the larger die
-# which is the latest band that no pad delays; every other band is earlier and padded. The
-# register target stands 0.09 ns after it, so that pads and not a late band set the mean. With
-# the bands within 0.15 ns of their mean, as in run 14, the latest register is planned at
-# 2.60 ns, 0.40 ns inside the 3.0 ns insertion limit.
+# Version 5 modelled every trunk stage at 0.19 ns and planned the registers at 2.45 ns and the
+# gates at 0.62 to 1.01 ns. The first tree on the frozen outline, built to version 5, estimated
+# its heavily loaded seam and branch buffers at 0.29 to 0.32 ns, the SD band at 2.41 ns on
+# placement parasitics (about 2.7 ns routed) and the offer and SD gates within 0.1 ns of their
+# targets before routing adds its 0.06 to 0.14 ns. Version 6, written before the next tree, feeds
+# each channel's gate from the seam buffer that starts its branch, on a spur of up to 700 um,
+# which spares the branch's stages, and takes its targets from that tree's estimates:
+#   gate target   placement estimate of the second tree on the frozen outline, plus the routed
+#                 gain of the same gate in run 14 (0.06 to 0.14 ns); the tree stage pads only a
+#                 gate more than half a pad below its target less the routed allowance
+#   registers     the SD band, the latest that no pad delays, at 2.26 ns estimated plus the
+#                 0.30 ns by which run 14's SD band routed later than its estimate
+# With the bands within 0.15 ns of their mean, as in run 14, the latest register is planned at
+# 2.70 ns, 0.30 ns inside the 3.0 ns insertion limit.
 
 # REGISTERS
-set register_target 2.45
+set register_target 2.55
 
 # GATES
-# gate, trunk stages from the south-west pin, unpadded latency from the model; each target adds
-# 0.02 to 0.03 ns for the longer trunk wires of the frozen outline
-#   lookup  south, seam south, seam pinhole                          3 stages, 0.60
-#   parse   south, seam south, seam north (offer)                    3 stages, 0.60
-#   stats   as parse; the gate stands at its flops' centroid          3 stages, 0.60
-#   insert  as lookup, then the pinhole branch                        4 stages, 0.79
-#   offer   as parse, then the offer branch                           4 stages, 0.79
-#   sd      as parse to the SD seam buffer, then the branch middle    5 stages, 0.98
+# gate, trunk stages from the south-west pin, placement estimate of the second tree, target
+#   lookup  south, seam south, seam pinhole                     3 stages, 0.59 -> 0.65
+#   parse   south, seam south, seam offer                       3 stages, 0.65 -> 0.72
+#   stats   as parse; the gate stands at its flops' centroid     3 stages, 0.65 -> 0.72
+#   insert  as lookup, then a spur into the pinhole channel      3 stages, 0.60 -> 0.67
+#   offer   as parse, then a spur into the offer channel         3 stages, 0.68 -> 0.81
+#   sd      as parse, seam SD, then a spur into the SD channel   4 stages, 0.86 -> 0.99
 set gate_targets {
-  u_gate_lookup 0.62
-  u_gate_parse 0.62
-  u_gate_insert 0.81
-  u_gate_sd 1.01
-  u_gate_offer 0.82
-  u_gate_stats 0.62
+  u_gate_lookup 0.65
+  u_gate_parse 0.72
+  u_gate_insert 0.67
+  u_gate_sd 0.99
+  u_gate_offer 0.81
+  u_gate_stats 0.72
 }
 
 # SRAM CLOCK PINS
@@ -68,14 +71,14 @@ set gate_targets {
 #   offer ways, low and high halves     5 and 6 stages, 0.98 and 1.17
 #   SD buffer, low and high halves      6 and 7 stages, 1.17 and 1.36
 set sram_targets {
-  u_ph_way0.u_sram.u_macro_low 1.65
-  u_ph_way0.u_sram.u_macro_high 1.65
-  u_ph_way1.u_sram.u_macro_low 1.65
-  u_ph_way1.u_sram.u_macro_high 1.65
-  u_offer.g_way\[0\].u_way.u_memory.u_macro_low 1.65
-  u_offer.g_way\[0\].u_way.u_memory.u_macro_high 1.65
-  u_offer.g_way\[1\].u_way.u_memory.u_macro_low 1.65
-  u_offer.g_way\[1\].u_way.u_memory.u_macro_high 1.65
-  u_sd.u_buffer.u_macro_low 1.65
-  u_sd.u_buffer.u_macro_high 1.65
+  u_ph_way0.u_sram.u_macro_low 1.75
+  u_ph_way0.u_sram.u_macro_high 1.75
+  u_ph_way1.u_sram.u_macro_low 1.75
+  u_ph_way1.u_sram.u_macro_high 1.75
+  u_offer.g_way\[0\].u_way.u_memory.u_macro_low 1.75
+  u_offer.g_way\[0\].u_way.u_memory.u_macro_high 1.75
+  u_offer.g_way\[1\].u_way.u_memory.u_macro_low 1.75
+  u_offer.g_way\[1\].u_way.u_memory.u_macro_high 1.75
+  u_sd.u_buffer.u_macro_low 1.75
+  u_sd.u_buffer.u_macro_high 1.75
 }

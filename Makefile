@@ -159,7 +159,7 @@ clock-checks-bad: views
 signoff: gds views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k clock-checks clock-checks-bad scan-sim-final xcheck gate-enables || status=1; \
+	$(MAKE) -k clock-checks clock-checks-bad scan-sim-final xcheck gate-enables handoff handoff-bad || status=1; \
 	exit $$status
 
 # Each gate's enable setup slack against the gate's own clock arrival, on the sign-off run's
@@ -227,3 +227,4 @@ xcheck: synth
 	tests/xcheck/xcheck.sh --break
 
 include flow/fit.mk
+include flow/handoff.mk

@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work began by engineers who had no part in it and had only the
-requirements and the plan. Each finding below was shown with a concrete failing case, and the plan was fixed
-before the RTL was written. A second reading of the plan against the requirements raised five more cases
-(R2-1 to R2-5), which were folded into the specification in the same way. The last column names the bench run,
-assertion or flow run that covers the finding. Runs are testbench runs (``+test=NAME``) unless marked
-otherwise, and their results are in the README and in ``runs/``.
+The plan was reviewed before design work began by reviewers who had no part in it. They had the requirements
+and the plan, and nothing else. Each finding below came with a concrete failing case, and the plan was fixed
+before the RTL was written. A second reading of the plan against the same two documents raised five more cases
+(R2-1 to R2-5), which were folded into the specification in the same way. The last column names the test or
+run that exercises the finding, and says so where it exercises only part of it. Runs are testbench runs
+(``+test=NAME``) unless marked otherwise, and their results are in the README and in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ otherwise, and their results are in the README and in ``runs/``.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - DR-1
      - A ready input captured only in a flop lets an output register show the same beat twice, so a verdict
        or report word is repeated and every later verdict shifts by one frame.
@@ -41,7 +41,7 @@ otherwise, and their results are in the README and in ``runs/``.
      - A TCP client connects before it subscribes, and its SYN meets no pinhole.
      - serious
      - None in the function, which defines pinholes only from subscribes. Stated as a limitation in the
-       interface specification and the integration notes.
+       integration notes.
      - ``sd_learning`` (set-up before the subscribe gets the default policy, the flow is permitted after it)
    * - DR-5
      - The aging scan reads an expired row, the controller writes a new pinhole into it, and the queued clear
@@ -71,7 +71,7 @@ otherwise, and their results are in the README and in ``runs/``.
        chains.
      - serious
      - Each reset synchronizer wrapper takes its internal reset from the pin while ``scan_en`` is high.
-     - Scan shift simulation through every chain with a 0011 pattern (after chain stitching)
+     - Scan shift simulation through every chain with a 0011 prefix, on the stitched and on the final netlist
    * - DR-9
      - clk_tb stops or the count freezes. "now" stays put and a pinhole stays open for ever.
      - serious
@@ -84,7 +84,8 @@ otherwise, and their results are in the README and in ``runs/``.
      - serious
      - The pinhole channel is about 320 um, and the channel heights are derived again from the first
        synthesis.
-     - Placement run with per-channel density from the floorplan script, then global route without overflow
+     - Placement with the per-channel density of the floorplan report, and a global route without overflow,
+       at stash depth 4 (runs 4 and 5). Depth 8 was only placed (run 1).
    * - DR-11
      - Two macros side by side in a 1,579 um column leave half a halo between them and no room for trunk
        buffers.
@@ -124,7 +125,9 @@ otherwise, and their results are in the README and in ``runs/``.
      - serious
      - The scan keeps the row address from its read edge. Its result, and any pending clear of that row, are
        discarded if the controller writes the row at any edge after the read. Both tables.
-     - ``aging`` (race stress), RTL assertion, Murphi model with and without the rule
+     - ``aging`` (inserts into rows between their scan read and their clear, both tables), RTL assertion,
+       Murphi pipeline model with the rule. The failing run without the rule is described in the plan, and the
+       model has no switch to repeat it.
    * - R2-2
      - Two fixed 2 KB message slots lose the third message of any back-to-back burst, such as ten subscribes
        that follow one multicast offer.
@@ -152,7 +155,7 @@ otherwise, and their results are in the README and in ``runs/``.
        and then advances once per prescaler second.
      - ``reset_tb`` (time-base reset longer than two prescaler seconds)
 
-Checked and found sound by the same review: verdict latency (worst E12 against 14), the lookup snapshot of
-stash and entry in flight, gate enables, the SRAM read path, the 109-bit compare, port budgets, SRAM input hold,
-insertion delay, gate share, IR drop, the Gray crossing and the SD buffer drop counts. The measured figures
-are in ``runs/`` and the README, each with the run that gave it.
+The same review found no failing case in the verdict latency (worst E12 against 14), the lookup snapshot of
+stash and entry in flight, the gate enables, the SRAM read path, the 109-bit compare, the port budgets, the SRAM
+input hold, the insertion delay, the gate share, the IR drop, the Gray crossing and the SD buffer drop counts.
+Those were plan figures. The measured figures are in ``runs/`` and the README, each with the run that gave it.

@@ -4,13 +4,92 @@ Lochan-FW integration notes
 
 Lochan-FW comes to the chip as one flat hard block, ``lochan_fw``, in IHP
 SG13G2. It sits beside the switch core, taps the 128-bit stream of admitted
-frames on its west edge, returns verdicts on the same edge, and sends its
-report stream from the north edge to the CPU port across the die. The planned
-outline is 2,400 x 1,600 um. It is fixed at RTL freeze from the synthesized
-area, and the present estimate would widen it to about 2,430 x 1,620 um (plan,
-section Area and utilization). The behaviour at
-the ports is specified in the Lochan-FW interface specification, and the
-structure, floorplan and budgets in the Lochan-FW plan.
+frames on its west edge, returns one verdict per frame on the same edge, and
+sends its report stream from the north edge to the CPU port across the die.
+The behaviour at the ports is specified in the Lochan-FW interface
+specification, and the structure, floorplan and budgets in the Lochan-FW plan.
+
+The rules in these notes hold for the signed-off block. The measured figures
+are from run 14, which was routed on the trial outline of 2,400 x 1,600 um
+before the outline was frozen, and every table that holds them says so. Each
+of those tables is written by ``make handoff`` from the routed database (see
+Hand-off views), so the figures of the signed-off run can replace them table
+by table.
+
+Outline and pins
+================
+
+The outline is frozen at a die of 2,562 x 1,708 um (3:2, long side east-west),
+derived from 52% utilization of cells and macros over the core in the plan
+(section Outline at RTL freeze). The core is inset about 30 um east and west
+and about 23 um north and south. The SRAM column fills the east side of the
+block, and the east edge has no pins.
+
+Every signal pin is 0.30 x 1.00 um on the die edge. West-edge pins are on
+Metal3, north and south pins on Metal2. In each group the pins are sorted by
+name, with bus bits in index order, and they run from south to north on the
+west edge and from west to east on the north and south edges. Sides, layers
+and order stay as in the table below. The positions are those of run 14 on the
+trial outline, and they will move with the frozen floorplan.
+
+.. list-table:: Pins, run 14 on the trial outline (die coordinates, pin centres)
+   :header-rows: 1
+   :widths: 22 9 10 8 31 20
+
+   * - Group
+     - Side
+     - Layer
+     - Pins
+     - First and last pin
+     - Range (um), pitch
+   * - ``clk_core``
+     - west
+     - Metal3
+     - 1
+     - ``clk_core``
+     - y = 29.82
+   * - ``rst_core_n``
+     - west
+     - Metal3
+     - 1
+     - ``rst_core_n``
+     - y = 49.98
+   * - ``verdict_*``
+     - west
+     - Metal3
+     - 6
+     - ``verdict_permit`` to ``verdict_valid``
+     - y = 374.64 to 425.04, 10.08
+   * - ``tap_*``
+     - west
+     - Metal3
+     - 163
+     - ``tap_tdata[0]`` to ``tap_tvalid``
+     - y = 561.54 to 1,037.82, 2.94
+   * - ``report_*``
+     - north
+     - Metal2
+     - 67
+     - ``report_tdata[0]`` to ``report_tvalid``
+     - x = 39.84 to 673.44, 9.60
+   * - ``clk_tb``, ``rst_tb_n``, ``tb_seconds``
+     - south
+     - Metal2
+     - 18
+     - ``clk_tb`` to ``tb_seconds[15]``
+     - x = 60.00 to 223.20, 9.60
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - Metal2
+     - 17
+     - ``scan_en`` to ``scan_out[7]``
+     - x = 300.00 to 453.60, 9.60
+
+On the frozen outline the floorplan keeps ``clk_core`` within 60 um of the
+south-west corner, the tap pins beside the parser at the middle of the west
+edge, and the report pins over the logic column. The report pins must stay
+west of the SRAM column, because the SD buffer under the rest of the north
+edge blocks Metal1 to Metal4.
 
 Clocks
 ======
@@ -40,14 +119,264 @@ Clocks
      - 25 MHz
      - Scan shift only, replaces both clocks
 
-The block's ``clk_core`` tree starts at the port, and its registers sit about
-2.6 ns behind it (3.0 ns at most). The port budgets in the plan (section
-Constraints) count from the mean clock arrival at the block's port registers.
-The chip closes the tap, verdict and report paths against the block's Liberty
-model, which carries that latency. The report path crosses the die, and its
-budget of 4.4 ns is the most generous of the three. Where the route needs
-more, the chip can add a register slice, because the stream is valid/ready
-and tolerates latency.
+The ``clk_core`` tree starts at the port. A trunk runs east along the south
+edge and north along the seam between the logic column and the SRAM column,
+and six regional gates and the ten SRAM clock pins hang from it. The SRAM
+clock pins are planned 0.80 ns before the registers that capture their read
+data. The chip sees the tree only through the block's latency, which the
+Liberty model carries.
+
+.. list-table:: Clock arrival from the clock pin, run 14 on the trial outline
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Sinks
+     - Slow (ns)
+     - Fast (ns)
+   * - Mean over the ``clk_core`` registers, midway between early and late
+       (the reference of the port budgets)
+     - 2.592
+     - 1.116
+   * - Mean over the ``clk_tb`` registers, as above
+     - 2.567
+     - 1.093
+   * - Registers at the tap inputs and ``tap_tready``, late
+     - 2.725 to 2.823
+     - 1.179 to 1.231
+   * - Registers at the verdict ports, late
+     - 2.570 to 2.735
+     - 1.105 to 1.180
+   * - Registers at the report ports, late
+     - 2.786 to 2.803
+     - 1.221 to 1.234
+   * - Registers at ``tb_seconds``, late
+     - 2.710 to 2.714
+     - 1.154 to 1.159
+   * - SRAM clock pins, late
+     - 1.947 to 2.090
+     - not measured
+   * - Every ``clk_core`` register, late (insertion limit 3.0 ns at slow)
+     - 2.570 to 2.978
+     - not measured
+   * - Model clock tree path of ``clk_core``, minimum and maximum
+     - 1.797, 2.777
+     - 0.784, 1.276
+
+Late arrivals include the 5% derate of the constraints. The figures come from
+the trunk table below and from the port reports of the hand-off
+(``reports/ports_slow.txt`` and ``reports/ports_fast.txt``).
+
+The trunk plan (``flow/trunk_plan.tcl``) gives a target at the slow corner for
+each regional gate and SRAM clock pin, and the specification's limit is 150 ps
+between a gate's target and its routed latency. The table is written by
+``flow/trunk_table.tcl`` into ``trunk_table.rst`` of the hand-off folder.
+
+.. list-table:: Trunk plan (fourth version) against run 14, slow corner, extracted parasitics, late arrival with the 5% derate
+   :header-rows: 1
+
+   * - Sink
+     - Planned (ns)
+     - Routed (ns)
+     - Difference (ns)
+   * - ``u_gate_lookup``
+     - 1.16
+     - 1.130
+     - -0.030
+   * - ``u_gate_parse``
+     - 0.87
+     - 0.790
+     - -0.080
+   * - ``u_gate_insert``
+     - 0.85
+     - 0.774
+     - -0.076
+   * - ``u_gate_sd``
+     - 1.24
+     - 1.275
+     - +0.035
+   * - ``u_gate_offer``
+     - 1.04
+     - 1.040
+     - +0.000
+   * - ``u_gate_stats``
+     - 0.80
+     - 0.791
+     - -0.009
+   * - ``u_ph_way0.u_sram.u_macro_low/A_CLK``
+     - 1.95
+     - 1.981
+     - +0.031
+   * - ``u_ph_way0.u_sram.u_macro_high/A_CLK``
+     - 1.95
+     - 1.950
+     - +0.000
+   * - ``u_ph_way1.u_sram.u_macro_low/A_CLK``
+     - 1.95
+     - 1.987
+     - +0.037
+   * - ``u_ph_way1.u_sram.u_macro_high/A_CLK``
+     - 1.95
+     - 1.955
+     - +0.005
+   * - ``u_offer.g_way[0].u_way.u_memory.u_macro_low/A_CLK``
+     - 1.95
+     - 2.023
+     - +0.073
+   * - ``u_offer.g_way[0].u_way.u_memory.u_macro_high/A_CLK``
+     - 1.95
+     - 2.090
+     - +0.140
+   * - ``u_offer.g_way[1].u_way.u_memory.u_macro_low/A_CLK``
+     - 1.95
+     - 2.020
+     - +0.070
+   * - ``u_offer.g_way[1].u_way.u_memory.u_macro_high/A_CLK``
+     - 1.95
+     - 2.090
+     - +0.140
+   * - ``u_sd.u_buffer.u_macro_low/A_CLK``
+     - 1.95
+     - 1.998
+     - +0.048
+   * - ``u_sd.u_buffer.u_macro_high/A_CLK``
+     - 1.95
+     - 1.947
+     - -0.003
+   * - Registers, mean of 8082
+     - 2.75
+     - 2.751 (2.570 to 2.978)
+     - +0.001
+
+Port timing
+===========
+
+Every port budget counts from the mean clock arrival at the block's registers
+of the port's clock, at the same corner. The mean is taken over every register
+of that clock, each midway between its early and late arrival, with the SRAMs
+and clock gates left out. The constraints use the register nearest that mean
+as the reference pin of each input and output delay. A budget applies in both
+directions of an interface, and the minimum input and output delay is 0 ns.
+
+Let L be that mean arrival, measured from the clock edge at the block's clock
+pin. The chip meets a budget B when these hold:
+
+* an input reaches the block's pin no later than L + B, and changes no earlier
+  than L,
+* the path from an output pin into the chip's register, setup included, takes
+  no more than B before the next edge at L.
+
+Within the block, every output comes straight from a flip-flop and every input
+goes into flip-flops, except that ``verdict_ready`` and ``report_tready`` drive
+the load enable of their output stage. No path runs from an input to an output.
+
+The chip times the block with its Liberty model. The table gives the model's
+worst arc of each interface at each corner, read from the Liberty files of
+the hand-off (``reports/ports_slow.txt`` and ``reports/ports_fast.txt``). Setup
+and hold are against the clock at the block's clock pin. Clock-to-output is
+taken at the 10 fF load of the constraints.
+
+.. list-table:: Port budgets and the timing model, run 14 on the trial outline
+   :header-rows: 1
+   :widths: 28 10 10 13 13 13 13
+
+   * - Ports
+     - Clock
+     - Budget (ns)
+     - Setup or clock-to-output, slow (ns)
+     - Same, fast (ns)
+     - Hold, slow (ns)
+     - Hold, fast (ns)
+   * - ``tap_*`` inputs
+     - clk_core
+     - 3.2
+     - setup -1.242
+     - setup -0.596
+     - 1.827
+     - 0.809
+   * - ``tap_tready``
+     - clk_core
+     - 3.2
+     - 3.388
+     - 1.443
+     -
+     -
+   * - ``verdict_ready``
+     - clk_core
+     - 3.6
+     - setup 0.486
+     - setup 0.115
+     - 1.726
+     - 0.783
+   * - ``verdict_*`` outputs
+     - clk_core
+     - 3.6
+     - 3.520
+     - 1.462
+     -
+     -
+   * - ``report_tready``
+     - clk_core
+     - 4.4
+     - setup 0.062
+     - setup -0.067
+     - 1.423
+     - 0.658
+   * - ``report_*`` outputs
+     - clk_core
+     - 4.4
+     - 3.405
+     - 1.455
+     -
+     -
+   * - ``tb_seconds``
+     - clk_tb
+     - 16.0
+     - setup -1.419
+     - setup -0.643
+     - 1.665
+     - 0.728
+   * - ``rst_core_n``, ``rst_tb_n``
+     - own clock
+     - 4.0
+     - setup -1.401
+     - setup -0.630
+     - none
+     - none
+   * - ``scan_in`` in ``func``
+     - clk_core
+     - 4.0
+     - setup -0.702
+     - setup -0.373
+     - 1.613
+     - 0.715
+   * - ``scan_out`` in ``func``
+     - clk_core
+     - 4.0
+     - 4.188
+     - 1.793
+     -
+     -
+
+The model leaves these out, and the chip must allow for them itself:
+
+* The ``shift`` mode. The model is written from the ``func`` constraints only.
+  In shift, every port has a budget of 10.0 ns on ``clk_scan`` (40 ns), and
+  the block's own sign-off covers it.
+* The 5% derate and the clock uncertainty. Writing the model with and without
+  them gave the same Liberty, so the chip applies its own.
+* The input slope. Setup and hold are single values, computed with an ideal
+  edge at the pin.
+* A separate early clock-to-output. Each output arc has one table, and the
+  chip's hold check on the outputs has no smaller figure to use.
+* The reset bound. The reset ports carry setup arcs only, because inside the
+  block they are bounded by a maximum delay of 8.0 ns to their synchronizers,
+  with no hold check (see Resets).
+
+We write the model from a copy of the ``func`` constraints without
+``set_driving_cell``. With the driving cell in, every clock-to-output arc came
+out 0.059 ns later at the slow corner, and the clock tree paths 0.055 to
+0.064 ns later, because the model counts the delay of the constraints' port
+driver. The chip would then count its own driver on top of it.
 
 Resets
 ======
@@ -55,34 +384,39 @@ Resets
 ``rst_core_n`` enters on the west edge at its south end and ``rst_tb_n`` on the
 south edge beside the time-base pins. Both are active low, asserted
 asynchronously and released inside the block through a synchronizer of their
-own clock.
+own clock. The constraints give both reset ports the 4.0 ns input budget and
+bound the path from each port to its synchronizer by a maximum delay of 8.0 ns
+without a hold check. The synchronizer retimes the release, so the chip need
+not time it against the block's clock.
 
-* The tap carries no start-of-frame marker and the verdict port no tag. The
-  chip must therefore reset the switch core's tap and verdict logic and the
-  CPU port's report receiver with ``rst_core_n``, so that both sides restart at
-  a frame boundary. Without it, the block could take the middle of a frame as
-  a first beat after a core reset, and every later verdict would land on the
-  wrong frame.
+* The tap carries no start-of-frame marker and the verdict port no tag, so the
+  chip must reset the switch core's tap and verdict logic and the CPU port's
+  report receiver with ``rst_core_n`` (finding DR-7 of the design review).
+  Both sides then restart at a frame boundary. Without it the block could take
+  the middle of a frame as a first beat after a core reset, and every later
+  verdict would land on the wrong frame.
 * After ``rst_core_n`` is released, ``tap_tready`` stays low for the two
-  synchronizer cycles and the 512-cycle table clear. The switch core must
-  hold the stream meanwhile.
+  synchronizer cycles and the 512-cycle table clear, and the switch core must
+  hold the stream meanwhile. The configuration returns to its reset values,
+  with the default policy at deny.
 * ``rst_tb_n`` may be asserted alone at any time, for example when the
-  time-sync block restarts. The block keeps its pinholes and traffic, and
-  the chip need not do anything.
-* After a scan shift session ``rst_core_n`` must be asserted before functional
-  operation resumes.
+  time-sync block restarts. The block keeps its pinholes and traffic, and the
+  chip need not do anything.
+* After a scan session ``rst_core_n`` must be asserted before functional
+  operation resumes, because entering or leaving shift leaves the state
+  undefined.
 
 Time base
 =========
 
 ``tb_seconds`` is a 16-bit seconds count in reflected binary Gray code. The
 time-sync block must launch it from flip-flops on ``clk_tb``, within the
-16 ns input budget, and it must advance by one Gray step per second. The block
+16 ns input budget, and advance it by one Gray step per second. The block
 treats any other change as a time step, which it counts and reports and which
 moves no expiry. When the count stops, or while ``rst_tb_n`` holds the time
 base in reset, the block declares lost time after two prescaler seconds and
-keeps time on ``clk_core`` from then on. The prescaler divisor is 125,000,000
-after reset, which is one second at 125 MHz.
+keeps time on ``clk_core``. The prescaler divisor is 125,000,000 after reset,
+which is one second at 125 MHz.
 
 The time base is the block's one asynchronous crossing. We keep a list of
 every asynchronous crossing with the reason why it is safe, as *STA and Clock
@@ -101,23 +435,95 @@ Domain Crossings* recommends (section "Using the Constraints for Crossings").
        section "The two-flop synchronizer (single bit)"). The count is Gray
        coded, and a filter accepts a value only after three equal samples
        (*Clock Domain Crossing (CDC)*, section "Crossing multi-bit buses"). The
-       paths are bounded by a max delay of 8.0 ns with clock latency ignored,
-       so all bits arrive within one cycle of each other. The reference is
-       taken only from a count filtered after the flag rose.
+       paths are bounded by a maximum delay of 8.0 ns with clock latency
+       ignored, so all bits arrive within one cycle of each other. The
+       reference is taken only from a count filtered after the flag rose.
 
-The constraints declare no clock group. An asynchronous clock group would
-only hide the crossing from the timing reports and would say nothing about
-whether it is safe (*STA and Clock Domain Crossings*, section "What STA Cannot
-Check"). The Gray count, the stability filter and the bounded max delay are
-what make it safe, and the structural crossing check confirms the
-synchronizers (*Clock Domain Crossing (CDC)*, section "CDC verification is not
-STA"). A chip-level crossing check should find this crossing and no other
-inside the block.
+The constraints declare no clock group. An asynchronous clock group would only
+hide the crossing from the timing reports and would say nothing about whether
+it is safe (*STA and Clock Domain Crossings*, section "What STA Cannot Check").
+A chip-level crossing check should find this crossing and no other inside the
+block.
+
+Known limitation
+================
+
+SOME/IP-SD has a TCP client open its connection before it subscribes. That
+connection set-up meets no pinhole yet and takes the default policy, which is
+deny after reset (finding DR-4 of the design review). The function defines
+pinholes only from subscribes, so it has no rule for this case, and a TCP
+eventgroup whose client waits for its connection before it subscribes cannot
+start under default deny. The system software can add a static pinhole for a
+client whose endpoint is known in advance, or set the default policy to
+permit.
+
+Power grid and power
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Layer
+     - Owner
+     - Use
+   * - Metal1 to Metal5
+     - block
+     - Signals. Metal1 follow-pin rails, and Metal5 straps over the SRAMs.
+   * - TopMetal1
+     - block
+     - Block grid and supply pins. VDD and VSS straps, vertical, 2.2 um wide,
+       one strap of each net every 75.6 um over the whole core height. In
+       run 14 there are 31 of each, VSS from x = 43.84 um and VDD from
+       x = 81.64 um.
+   * - TopMetal2
+     - chip
+     - The block has no shape on it. The chip's straps cross the TopMetal1
+       straps and connect to them with TopVia2.
+
+The static IR analysis of the block assumes one VDD and one VSS TopMetal2
+strap of the chip in every 200 um of the block's height. It feeds each
+TopMetal1 strap only where such a strap would cross it, at y = 100 um and then
+every 200 um (``flow/power_sources.tcl``, which writes the feed points that
+sign-off reads). A wider pitch of the chip's straps needs a new block
+analysis, because fed only at its two ends a TopMetal1 strap alone would drop
+about 11 mV.
+
+The drops of block and chip add, so the specification's 3% per rail is shared
+between them. The block's part is small, and the rest is left to the chip's
+TopMetal2 and the package.
+
+.. list-table:: Power and IR drop, run 14 on the trial outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Power at the workload (final netlist, extracted parasitics, testbench
+       workload at 125 MHz, typical corner)
+     - 69.96 mW
+   * - Static IR drop, VDD
+     - 1.10 mV (0.092% of 1.20 V)
+   * - Static IR drop, VSS
+     - 1.02 mV (0.085%)
+   * - Share of the 3% limit used by the block (36 mV at 1.20 V)
+     - about 3%
+
+SRAM test pins
+==============
+
+The ten SRAM macros sit behind wrappers that tie the BIST inputs low
+(``A_BIST_EN``, ``A_BIST_CLK`` and the BIST address, data, mask and enables),
+tie ``A_DLY`` high as the datasheet asks, and tie the bit mask high because
+every write is a full row. No BIST pin of a macro reaches a block port, so the
+chip cannot run the macros' BIST. Scan covers the logic around the macros but
+not their arrays.
 
 Scan
 ====
 
 ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` sit on the south edge.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 .. list-table::
    :header-rows: 1
@@ -129,74 +535,87 @@ Scan
      - ``scan_en`` held at 0. ``clk_core`` and ``clk_tb`` run from their
        sources.
    * - ``shift``
-     - ``scan_en`` at 1 and ``clk_scan`` at 25 MHz on both clock ports. All
-       regional gates are forced on through its ``SCE`` pin. The internal resets
+     - ``scan_en`` at 1 and ``clk_scan`` at 25 MHz on both clock ports. Every
+       regional gate is forced on through its ``SCE`` pin. The internal resets
        follow the reset pins, which the tester holds high during the shift.
 
-* The block holds eight chains of about equal length, stitched by location.
-  The chain lengths come with the netlist.
-* No chain ends on the first stage of a synchronizer, and a lockup latch sits
-  wherever a chain passes from the ``clk_tb`` tree to the ``clk_core`` tree.
-* Capture cycles run with ``scan_en`` at 0 and ``clk_scan`` on both ports.
-  This turns the time-base crossing into a path on one clock whose hold is
-  not checked, so patterns should treat the first synchronizer stages as
-  unknown.
+.. list-table:: Scan chains, run 14 (``reports/scan_chains.txt``)
+   :header-rows: 1
+   :widths: 40 60
 
-Known limitation
-================
+   * - Item
+     - Value
+   * - Scan flops
+     - 8,101 in eight chains
+   * - Chain length
+     - 1,012 or 1,013 flops, so a load takes 1,013 shift cycles (40.5 us at
+       25 MHz)
+   * - Lockup latch
+     - One, ``scan_lockup_0`` on chain 0, open while ``clk_tb`` is low,
+       where the chain passes from its 19 ``clk_tb`` flops to the
+       ``clk_core`` tree
+   * - Synchronizers
+     - 19, each first stage followed in its chain by its second stage, so no
+       chain ends on a first stage
 
-SOME/IP-SD has a TCP client open its connection before it subscribes. That
-connection set-up meets no pinhole yet and takes the default policy, which is
-deny after reset. The function defines pinholes only from subscribes, so it
-has no rule for this case. With the default policy at deny, a TCP eventgroup
-whose client waits for its connection before it subscribes cannot start. The
-system software can add a static pinhole for a client whose endpoint is known
-in advance, or set the default policy to permit.
-
-Power and layers
-================
-
-* The supply pins are the TopMetal1 straps, VDD and VSS, vertical and 2.2 um
-  wide, with one strap of each net every 75.6 um across the core.
-* Signals use Metal1 to Metal5 and the block grid TopMetal1. The block has no
-  shape on TopMetal2, which belongs to the chip, and its LEF obstructs Metal1
-  to TopMetal1.
-* The chip places one VDD and one VSS TopMetal2 strap in every 200 um of the
-  block's height, with TopVia2 to the TopMetal1 straps that they cross. The
-  block's static IR analysis feeds the grid only at those crossings. A wider
-  pitch needs a new block analysis.
-* The drops of block and chip add, so the 3% limit is shared between them.
-  The block's own drop is estimated below 1 mV with the straps at 200 um, and
-  the signed-off figure is in ``runs/``.
-* The east edge has no pins, and the SRAM column fills it.
+Capture cycles run with ``scan_en`` at 0 and ``clk_scan`` on both ports. This
+turns the time-base crossing into a path on one clock whose hold is not
+checked, so patterns should treat the first synchronizer stages as unknown.
 
 Hand-off views
 ==============
 
-The Makefile builds all views from the routed database.
+``make handoff`` builds the hand-off from the signed-off database into
+``build/lochan_fw/handoff/``, after the ``views`` and ``gds`` stages. It copies
+what those stages wrote, writes the trunk table and the reports, and commits
+none of it. Each corner's Liberty model and SPEF come from an OpenROAD
+session with only that corner loaded.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 34 66
 
-   * - View
+   * - File
      - Content
-   * - GDS
+   * - ``lochan_fw.gds``
      - Layout of the routed block
-   * - LEF
+   * - ``lochan_fw.lef``
      - Abstract with the signal pins on Metal2 and Metal3, the TopMetal1
-       supply pins and obstructions from Metal1 to TopMetal1
-   * - Liberty
-     - Timing model at slow_1p08V_125C and at fast_1p32V_m40C
-   * - Netlist
-     - Verilog with the scan chains, after the last ECO
-   * - SPEF
+       supply pins, and obstructions from Metal1 to TopMetal1
+   * - ``lochan_fw_slow.lib``, ``lochan_fw_fast.lib``
+     - Timing model at slow_1p08V_125C and at fast_1p32V_m40C, from the
+       extracted parasitics
+   * - ``lochan_fw.v``
+     - Netlist with the scan chains, after the routed ECO
+   * - ``lochan_fw_slow.spef``, ``lochan_fw_fast.spef``
      - Parasitics extracted from the routed block
-   * - SDC
-     - One file per mode, ``func`` and ``shift``, as used for sign-off
-   * - Trunk plan
-     - Planned and routed latency of each regional gate and SRAM clock pin,
-       side by side
+   * - ``sdc/func.sdc``, ``sdc/shift.sdc``
+     - The committed constraints of both modes, as sign-off reads them
+   * - ``sdc/lochan_fw_func.sdc``, ``sdc/lochan_fw_shift.sdc``
+     - The same constraints written out by the timing tool at the slow corner,
+       with each reference pin resolved to a register, for a reader without
+       the sign-off installation
+   * - ``trunk_table.rst``
+     - Planned and routed latency of every regional gate and SRAM clock pin
+   * - ``reports/ports_slow.txt``, ``reports/ports_fast.txt``
+     - Mean clock arrivals, port register arrivals, and the model's worst arcs
+       per interface
+   * - ``reports/pins.txt``
+     - Pin groups of the LEF with side, layer, range and pitch, and the supply
+       straps
+   * - ``reports/scan_chains.txt``
+     - Chain lengths, the lockup latch and the synchronizer pairs
 
-The kit characterizes the SRAM fast view at 1.32 V and -55 C, and the fast
-Liberty model of the block uses it together with the cells' -40 C corner.
+The committed SDC files source ``/opt/signoff/sdc.tcl`` for the mean clock
+arrival, so a chip that does not have the sign-off installation reads the
+written-out copies. The SPEF files carry the corner's capacitance scale in
+their header (``*C_UNIT 1.12 PF`` at slow and ``0.88 PF`` at fast), and a
+reader must honour that unit. The kit characterizes the SRAM fast view at
+1.32 V and -55 C, and the fast model uses it with the cells' -40 C corner.
+
+Each report script fails with a message when its input is incomplete: the
+trunk table on a gate or SRAM pin of the plan that the database lacks or that
+has no arrival, or on a gate or SRAM that the plan lacks, the pin report on a
+pin off the die edge or outside its group, and the port report on an
+interface without its arcs. ``make handoff-bad`` shows each of them failing on
+a damaged input.

@@ -30,6 +30,6 @@ foreach inst [$block getInsts] {
   }
 }
 set die [$block getDieArea]
-$block setDieArea [odb::Rect_create [$die xMin] [$die yMin] [expr {[$die xMax] - 2 * $dbu}] [$die yMax]]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] - 2 * $dbu}] [$die yMax]]
 
 write_db $build/damaged/5_place.odb

@@ -41,7 +41,7 @@ run that exercises the finding, and says so where it exercises only part of it. 
      - A TCP client connects before it subscribes, and its SYN meets no pinhole.
      - serious
      - None in the function, which defines pinholes only from subscribes. Stated as a limitation in the
-       integration notes.
+       interface specification and the integration notes.
      - ``sd_learning`` (set-up before the subscribe gets the default policy, the flow is permitted after it)
    * - DR-5
      - The aging scan reads an expired row, the controller writes a new pinhole into it, and the queued clear

@@ -797,7 +797,10 @@ subscribe for the same key refreshes the pinhole, so the later expiry wins. A
 second offer for the same offer key overwrites the first.
 
 A pinhole learned from an SD frame takes effect when the controller writes it.
-Frames that reach the lookup before then take the default policy.
+Frames that reach the lookup before then take the default policy. Pinholes
+come only from subscribes, so a TCP client that opens its connection before it
+subscribes gets the default policy for those frames. This is a limitation of
+the function, not a fault.
 
 Configuration frames
 ====================

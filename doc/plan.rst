@@ -960,7 +960,14 @@ mean arrival, missed the removal check by up to 0.085 ns (run 10). The routed
 repair puts one ``sg13g2_dlygate4sd3_1`` in front of each synchronizer's reset
 pins, and every hold repair of the flow takes the reset ports' removal with the
 scan enable free and the same 0.08 ns margin as hold, which is how the reset
-pins reach the flops in shift (run 14 ended at +0.059 ns there, unrepaired).
+pins reach the flops in shift (run 14's sign-off read ``rst_tb_n`` at
++0.087 ns of removal slack at the fast corner in shift, unrepaired). The
+tightest shift hold of run 14, +0.059 ns at the fast corner, is another path:
+the registered Gray count into the first synchronizer stage, which in shift
+joins the ``clk_tb`` and ``clk_core`` trees under one clock. The flow repairs
+hold under the functional constraints only, where that path has no hold
+check, so it gets no margin from the repairs; the tree stage brings the
+``clk_tb`` tree to the register target, which keeps it positive.
 
 Every port that switches has a buffer of its own: a port whose net meets
 anything but one buffer, one delay cell or one register's ``D`` or ``Q`` gets
@@ -1120,8 +1127,12 @@ The estimate below was made before synthesis. The first synthesis gave 45,629
 logic cells at stash depth 8, far above the plan, with the report queue of 16
 messages as the largest unit. We set the stash depth to 4 (42,947 cells) and
 cut the report queue to four messages, which gave 36,980 cells and 53.8%
-utilization at the floorplan. The frozen RTL has 37,209 logic cells and 8,101
-flops (run 5), 20% above the planned 31,000. The runs in ``runs/`` give the
+utilization at the floorplan. The frozen RTL had 37,209 logic cells and 8,101
+flops (run 5), 20% above the planned 31,000; with the stash fix of run 15 it
+has 37,170 and 8,102. The estimate of about 31,000 cells is the plan's, and
+the specification's size limit is a ceiling of twice that, because synthesis
+settings alone move the count by half. The smallest stash depth (4) is the
+nearest that the RTL comes to the estimate. The runs in ``runs/`` give the
 figures unit by unit.
 
 .. list-table:: Macro area
@@ -1275,9 +1286,10 @@ the trial floorplan's insets (30.24 um east and west, 22.68 um south and
 up to a die of 2,562 x 1,708 um (3:2, long side east-west, 4,375,896 um2),
 whose core of 2,501.52 x 1,661.58 um (4,156,494 um2) gives 51.9%. The extra
 162 um of width goes to the logic column and the extra 108 um of height to the
-channels, in proportion to their density at run 4. The trial outline of
-2,400 x 1,600 um stays in the flow until the frozen outline joins the
-specification's limits.
+channels, in proportion to their density at run 4. The outline joined the
+specification's limits as a die area and an aspect ratio, and the flow builds
+it from run 15 on; the floorplan section gives how the extra width and height
+were spent, which differs from the split planned here.
 
 Channel sizes
 -------------
@@ -1678,17 +1690,29 @@ of 1 and a chain bound of 2. The pipeline model explores 9,384,830 states in
 about 130 s and the message model 534,024 states in about 12 s. With the
 discard rule taken out, the pipeline model fails with an aging clear that
 erases a row written after its scan read (24 edges), which the ``aging`` bench
-run covers at full size. The models also showed three behaviours that we
-keep and list as weaknesses:
+run covers at full size. The models also showed three behaviours:
 
 * Under this slot use a clear offer is always taken by the end of slot 2, so
   the scanner's re-read and the cancel of a pending clear by a later write
   never act. Only the withdrawal at acceptance does. The logic stays as a
-  guard.
-* A PH_FAIL can be raised for an entry in hand that has already expired,
-  because the hand's liveness is not checked.
-* A live displaced entry can be dropped while the stash holds an expired entry
-  that has not been dropped yet, because a full stash counts valid entries.
+  guard, and we list this as a weakness.
+* A PH_FAIL could be raised for an entry in hand that had already expired,
+  because the hand's liveness was not checked.
+* A live displaced entry could be dropped while the stash held an expired
+  entry that had not been dropped yet, because a full stash counted valid
+  entries.
+
+The last two were defects. The controller now counts a stash full only when
+every place holds a live entry, lets an entry take a place that holds an
+expired learned entry, and drops an expired entry in hand without a report;
+the interface specification states the rule (Insertion and refresh, step 5),
+and the ``stash_expiry`` bench run provokes both cases and fails on the
+controller before the change (``runs/``). The Murphi models still follow the
+old rule and were not brought to the new one. Reading the change showed one
+more deviation, which stays open: when a request's own key comes back into the
+hand and is dropped at the chain bound, the controller counts PH_INSERT as
+well as PH_FAIL, where the specification counts PH_FAIL only.
+
 * The sign-off command runs the testbench on the RTL and the netlists with
   coverage and mutants, and it checks equivalence, the clock crossing, timing
   in both modes, the layout and the power grid.

@@ -753,6 +753,13 @@ def run_sd_learning():
     server = SERVER_NET | 0x0501
     client = CLIENT_NET | 0x0101
 
+    # READ WINDOW FLUSHED AT A NEW MESSAGE
+    # The first message is five rows long and malformed, because its entries length of 48 runs past the frame. The
+    # engine reads the options length at byte 114, in rows 7 and 8 of the buffer, which no frame has written yet.
+    # The offer behind it starts at row 5, so its message ID lies in those same rows, which must then be read again.
+    b.sd([], [], vlan=vlan, entries_length=48)
+    b.quiet()
+
     # DUAL-TRANSPORT OFFER AND TCP SET-UP BEFORE THE SUBSCRIBE
     b.sd([m.sd_entry(0x01, 0x2000, 1, 1, 100, 0, 2)],
          [m.endpoint_option(server, False, 30501), m.endpoint_option(server, True, 30502)], vlan=vlan)
@@ -1097,6 +1104,28 @@ def run_sd_burst():
     b.quiet()
     for flow in big:
         b.packet(flow)
+
+    # MESSAGE QUEUE FULL
+    # A message of 40 entries, each referencing four options, holds the engine for well over a thousand cycles.
+    # Twenty-four short subscribes follow it back to back from all ten ports, so the first fifteen fill the queue of
+    # sixteen and the other nine find it full at their first beat. The buffer holds about 150 of these rows, and the
+    # builder's own queue check is cleared before each frame, because the full queue is the case.
+    entries = [m.sd_entry(0x06, 0x7900 + index, 1, 1, 40, 0, 2, 0, 2) for index in range(40)]
+    options = [m.endpoint_option(CLIENT_NET | 0x2000 | index, index == 1, 47000 + index) for index in range(2)]
+    b.sd_buffer = []
+    b.sd(entries, options, vlan=vlan)
+    queued = []
+    for index in range(24):
+        flow = services.flow(index % 4, index % 2 == 1, CLIENT_NET | 0x2100 | index, 48000 + index)
+        client = flow.client()
+        service, _, _, _, instance = services.servers[index % 4]
+        b.sd_buffer = []
+        b.sd([m.sd_entry(0x06, service, instance, 1, 40, 0, 1)], [m.endpoint_option(client[0], flow.tcp, client[1])],
+             vlan=vlan, port=index % 10, sd_dropped=index >= 15)
+        queued.append(flow)
+    b.quiet()
+    for flow in queued:
+        b.packet(flow)
     b.settle()
     b.read_counters(["SD_MSG", "SD_DROP", "PH_INSERT", "SD_MALFORMED"])
     return b
@@ -1260,8 +1289,15 @@ def run_kickout():
         path.read_counters(["PH_INSERT", "PH_FAIL", "HIT"])
 
         # BACK TO A STATE THAT DOES NOT DEPEND ON THE DEPTH
-        for flow in stashed + new_walls + [static_hand, extra]:
+        # Every delete is followed by lookups of all the others, so that a delete that also clears another stash
+        # place, whichever place that is, shows as a MISS.
+        remaining = stashed + new_walls + [static_hand, extra]
+        for flow in list(remaining):
             path.static(flow, add=False, sequence=0x88)
+            path.quiet()
+            remaining.remove(flow)
+            for other in remaining:
+                path.packet(other)
         path.settle()
         path.config(m.OP_CLEAR_COUNTERS, 0x89)
         path.quiet()
@@ -1375,8 +1411,19 @@ def run_stash_expiry():
         path.settle()
         path.read_counters(["PH_AGED"])
 
+        # EVERY STASH PLACE DELETED IN TURN
+        # The stash is full of static entries, so each delete clears one place, and the lookups that follow show
+        # that it cleared no other.
+        remaining = fillers[:depth - 1] + [held]
+        for flow in list(remaining):
+            path.static(flow, add=False, sequence=0xE0)
+            path.quiet()
+            remaining.remove(flow)
+            for other in remaining + [flow]:
+                path.packet(other)
+
         # BACK TO A STATE THAT DOES NOT DEPEND ON THE DEPTH
-        for flow in fillers[:depth - 1] + requests + [chain_request]:
+        for flow in requests + [chain_request]:
             path.static(flow, add=False, sequence=0xE0)
             path.quiet()
         path.settle()

@@ -1615,8 +1615,10 @@ word and counter against the model. A run is chosen with the plusarg
        subscribe gets the default policy, and the flow is permitted after it).
    * - ``sd_burst``
      - R2-2 (a burst of SD frames from all ten ports into the circular buffer
-       and its 16-message queue, all learned), and drops for a full queue, a
-       full buffer and a frame over 2,048 bytes.
+       and its 16-message queue, all learned), drops for a full buffer and a
+       frame over 2,048 bytes, and a full queue: 24 short subscribes behind a
+       40-entry message, of which 15 are held and learned and 9 dropped and
+       counted in SD_DROP.
    * - ``kickout``
      - DR-13 (high fill with static entries, the failure report, every static
        entry still hits), R2-4 (an entry whose homes are both static goes to
@@ -1649,6 +1651,12 @@ word and counter against the model. A run is chosen with the plusarg
    * - ``time_lost``
      - DR-9 (``clk_tb`` stopped with a small prescaler divisor, checking
        expiry and the TIME_LOST report).
+   * - ``stash_expiry``
+     - The stash rule of Insertion and refresh, step 5: a live entry sent to
+       a full stash that holds an expired learned entry is kept (PH_AGED, no
+       PH_FAIL), and an expired entry in hand at a full stash is dropped
+       without a report. Stash entries deleted one at a time, with lookups of
+       the others after each delete.
 
 The other checks are these:
 
@@ -1722,15 +1730,25 @@ The figures of each run are recorded in ``runs/`` when the run has been made.
 Known weaknesses of the tests, found by the mutation check, the models or by
 reading, are kept here until a test answers them:
 
-* Four mutants of the last draw survive. Two have no effect at the ports (the
-  SD buffer enabled in idle cycles, the parse gate forced open). Two have no
-  test yet: the controller's match of stash entry 2 at the apply edge of a
-  delete, and the SD walker's read flush at a new message.
+* The mutation check on the RTL with the stash fix catches 27 of 30 mutants and
+  15 of 20 in control logic. The SD walker's read flush is now caught by
+  ``sd_learning``. Three of the 30 survive. The controller's match of stash
+  entry 2 inverts a bit that flips back at every clock, and the delete's
+  apply edge always comes two clocks after the load, so no port sees it. The
+  SD buffer enabled in idle cycles and the parse gate forced open change only
+  power. The specification states no idle behaviour at the ports, and the
+  sign-off bench may not reach inside the design, so no bench check catches
+  them; an idle rule and an RTL assertion for it are not written. Five
+  control mutants survive as well (95, 98, 106, 107 and 109 of the draw; 98
+  is the new liveness flag of the stash input without its reset) and have no
+  better case yet.
 * A handshake between two regions completes one cycle later with the gates
   working than with them forced open, as the enable rules make it. The bench
   runs with the gates working only.
-* The SD engine takes about 50 to 150 cycles a message, so a burst of more than
-  about 16 short SD frames fills the message queue. That drop is counted, but
-  no bench run provokes it.
+* Situation (a) of ``stash_expiry`` catches the old stash rule only when the
+  count advances within about three cycles of the stash step, a timing taken
+  from the controller as it is. A controller that reached that step three or
+  more cycles earlier could fail the run while correct. Situation (b) has a
+  window of about 50 cycles.
 * The four-state simulation reads the synthesized netlist, because Icarus
   cannot read one construct of the configuration unit.

@@ -1622,8 +1622,9 @@ word and counter against the model. A run is chosen with the plusarg
    * - ``kickout``
      - DR-13 (high fill with static entries, the failure report, every static
        entry still hits), R2-4 (an entry whose homes are both static goes to
-       the stash), a full stash dropping the entry in hand, and lookups during
-       moves.
+       the stash), a full stash dropping the entry in hand, lookups during
+       moves, stash entries deleted one at a time, and an entry sent back over
+       its row at the second move of a chain.
    * - ``aging``
      - DR-5 (an insert into a row between its aging read and its clear, with
        the assertion), R2-1 (the discard of a scan result after any later
@@ -1731,17 +1732,31 @@ Known weaknesses of the tests, found by the mutation check, the models or by
 reading, are kept here until a test answers them:
 
 * The mutation check on the RTL with the stash fix catches 27 of 30 mutants and
-  15 of 20 in control logic. The SD walker's read flush is now caught by
-  ``sd_learning``. Three of the 30 survive. The controller's match of stash
-  entry 2 inverts a bit that flips back at every clock, and the delete's
-  apply edge always comes two clocks after the load, so no port sees it. The
-  SD buffer enabled in idle cycles and the parse gate forced open change only
-  power. The specification states no idle behaviour at the ports, and the
-  sign-off bench may not reach inside the design, so no bench check catches
-  them; an idle rule and an RTL assertion for it are not written. Five
-  control mutants survive as well (95, 98, 106, 107 and 109 of the draw; 98
-  is the new liveness flag of the stash input without its reset) and have no
-  better case yet.
+  16 of 20 in control logic. The SD walker's read flush is now caught by
+  ``sd_learning``, and a stale chain row at the second move of a kick-out
+  (control mutant 107) by ``kickout``. Three of the 30 survive. The
+  controller's match of stash entry 2 inverts a bit that flips back at every
+  clock, and the delete's apply edge always comes two clocks after the load,
+  so no port sees it. The SD buffer enabled in idle cycles and the parse gate
+  forced open change only power. The specification states no idle behaviour
+  at the ports, and the sign-off bench may not reach inside the design, so no
+  bench check catches them. An idle rule and an RTL assertion for it are not
+  written. Four control mutants survive:
+
+  * 95, the offer table's ready taken as 1 at the tap: both clears start at
+    the same reset release and the pinhole clear (513 cycles) outlasts the
+    offer clear (256), so ``tap_tready`` waits for the pinhole clear anyway.
+  * 98, the stash input's liveness flag without its reset: it is read only in
+    the stash state and loaded at every controller clock, the entering edge
+    included, so its reset value is never seen.
+  * 106, the SD reader's busy inverted: its only effect at the ports is that a
+    TIME_STEP or TIME_LOST report leaves one cycle earlier, which the
+    specification leaves open.
+  * 109, pinhole way 0's SRAM enable stuck at 1: the extra reads change the row
+    register only in slots in which no user samples it.
+
+  Port traces of all twelve runs under 95, 98 and 109 equal the unmutated
+  ones.
 * A handshake between two regions completes one cycle later with the gates
   working than with them forced open, as the enable rules make it. The bench
   runs with the gates working only.

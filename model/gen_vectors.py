@@ -1306,6 +1306,34 @@ def run_kickout():
     for flow in circle + walls + stashed + [static_hand] + rng.sample(learned, 40):
         b.packet(flow)
     b.read_counters(["PH_INSERT", "PH_FAIL", "HIT"])
+
+    # BACK OVER AT THE SECOND MOVE
+    # The request displaces a learned entry from its way 0 home, and that entry's way 1 home is static, so the
+    # second move puts it straight back into the row it came from. The request then takes its way 1 home, and the
+    # entry found there moves into a way 0 row that a static placeholder kept busy until just before the request.
+    request_0, request_1, blocked, freed, wall_row, spare_0, spare_1 = parity_rows(b, 7)
+    wall = solved_flow(b, solver, services, 4, False, wall_row, spare_0)
+    blocker = solved_flow(b, solver, services, 4, True, wall_row, blocked)
+    placeholder = solved_flow(b, solver, services, 5, False, freed, spare_1)
+    displaced = solved_flow(b, solver, services, 6, False, request_0, blocked)
+    neighbour = solved_flow(b, solver, services, 6, True, freed, request_1)
+    request = solved_flow(b, solver, services, 7, False, request_0, request_1)
+    for flow in (wall, blocker, placeholder):
+        b.static(flow, sequence=0x8A)
+        b.quiet()
+    subscribe_flows(b, services, [displaced, neighbour], 600)
+    b.quiet()
+    b.static(placeholder, add=False, sequence=0x8B)
+    b.quiet()
+    subscribe_flows(b, services, [request], 600)
+    b.quiet()
+    placed = [b.model.pinholes.ways[way][row] for way, row in ((0, request_0), (1, request_1), (0, freed))]
+    if b.model.pinholes.stash or [entry and entry.key for entry in placed] != [displaced.key, request.key, neighbour.key]:
+        raise RuntimeError("kickout: the back-over test did not place its entries as planned")
+    for flow in (displaced, request, neighbour, blocker, wall, placeholder):
+        b.packet(flow)
+        b.packet(flow, reverse=True)
+    b.read_counters(["PH_INSERT", "HIT"])
     return b
 
 

@@ -182,6 +182,25 @@ class TableTest(unittest.TestCase):
         self.assertEqual(table.ways[1][m.pinhole_rows(first)[1]].key, first)
         self.assertTrue(all(table.lookup(key, 0) for key in (first, second, third)))
 
+    def test_victim_goes_back_at_the_second_move(self):
+        table = m.PinholeTable()
+        table.insert(self.keys(1, 39, 40)[0], True, 0, 0)
+        table.insert(self.keys(1, 39, 33)[0], True, 0, 0)
+        placeholder = self.keys(1, 36, 43)[0]
+        table.insert(placeholder, True, 0, 0)
+        displaced = self.keys(1, 24, 33)[0]
+        neighbour = self.keys(1, 36, 30)[0]
+        table.insert(displaced, False, 100, 0)
+        table.insert(neighbour, False, 100, 0)
+        self.assertEqual((table.ways[0][24].key, table.ways[1][30].key), (displaced, neighbour))
+        table.delete(placeholder)
+        request = self.keys(1, 24, 30)[0]
+        result = table.insert(request, False, 100, 0)
+        self.assertEqual(result.moves, 3)
+        self.assertEqual((table.ways[0][24].key, table.ways[1][30].key, table.ways[0][36].key),
+                         (displaced, request, neighbour))
+        self.assertEqual(table.stash, [])
+
     def test_refresh_rules(self):
         table = m.PinholeTable()
         key = self.rng.getrandbits(109)

@@ -218,24 +218,29 @@ foreach shortfall $shortfalls {
 # -0.078 ns at the fast corner in shift). The functional constraints set those paths aside for
 # hold, so the repair below cannot see them: each port's synchronizer pins get one delay cell,
 # which the functional bound of 8 ns from the reset ports easily allows.
-foreach port {rst_core_n rst_tb_n} {
+# The hold repairs before routing may already have put a delay cell or a buffer on the port's
+# path (run 15's first start stopped here, when its synchronizer pins no longer hung on the port
+# buffer's net), so the pins are found by name, and a net already driven by a delay cell is left.
+foreach {port synchronizer} {rst_core_n u_reset_core rst_tb_n u_reset_tb} {
   if {[$block findInst reset_delay_$port] ne "NULL"} {
     continue
   }
-  set net [[$block findBTerm $port] getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set net [[[lindex $loads 0] getInst] findITerm X]
-    set net [$net getNet]
-  }
   set sync_pins {}
-  foreach iterm [$net getITerms] {
-    if {[string match u_reset_*.stage*_q_reg [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "RESET_B"} {
-      lappend sync_pins $iterm
+  foreach stage {stage1_q_reg stage2_q_reg} {
+    set inst [$block findInst $synchronizer.$stage]
+    if {$inst eq "NULL"} {
+      error "no $synchronizer.$stage for $port"
     }
+    lappend sync_pins [$inst findITerm RESET_B]
   }
-  if {[llength $sync_pins] != 2} {
-    error "$port reaches [llength $sync_pins] synchronizer reset pins, not 2"
+  set net [[lindex $sync_pins 0] getNet]
+  if {$net eq "NULL" || $net ne [[lindex $sync_pins 1] getNet]} {
+    error "the reset pins of $synchronizer are not on one net"
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} {
+    puts "$port: the synchronizer reset pins are behind [[$driver getInst] getName] already"
+    continue
   }
   lassign [location [[lindex $sync_pins 0] getInst]] x y
   set delay_name reset_delay_$port

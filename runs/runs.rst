@@ -174,3 +174,47 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - clean (2,082 s); 0 open nets, 0 router markers; SIGNOFF PASS
      - 60.0% (sign-off, trial core)
      - ``12_sram_pin_buffers_and_eco.rst``
+   * - trial 30
+     - stash fix (37,170 cells)
+     - global route, frozen outline, trunk plan version 5 (6 threads)
+     - 37,257 (synthesis, all cells)
+     - -0.420 at global route, fitted estimate; -2.989 before its repair
+     - -34.3
+     - +0.072
+     - 0
+     - not run
+     - 47.2% floorplan
+     - ``15_frozen_outline.rst``
+   * - trial 31
+     - as trial 30
+     - tree only: gates on spurs from the seam (6 threads)
+     - as trial 30
+     - +0.066 (tree, platform estimate)
+     - 0
+     - +0.070
+     - 
+     - 
+     - 
+     - ``15_frozen_outline.rst``
+   * - trial 32
+     - as trial 30
+     - tree only: fitted signal wires, 0.30 ns margin (6 threads)
+     - as trial 30
+     - +0.207 (tree, fitted estimate)
+     - 0
+     - +0.070
+     - 
+     - 
+     - 
+     - ``15_frozen_outline.rst``
+   * - 15
+     - as trial 30
+     - make signoff from a clean clone of 5fecc90, trunk plan version 6
+     - 37,257 (synthesis, all cells)
+     - +0.207 tree; -0.065 at global route (fitted estimate)
+     - -0.725 at global route
+     - +0.083 at global route
+     - 0
+     - 
+     - 47.2% floorplan
+     - ``15_frozen_outline.rst``

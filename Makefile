@@ -228,3 +228,4 @@ xcheck: synth
 
 include flow/fit.mk
 include flow/handoff.mk
+include flow/estimate_gap.mk

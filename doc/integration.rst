@@ -10,11 +10,12 @@ The behaviour at the ports is specified in the Lochan-FW interface
 specification, and the structure, floorplan and budgets in the Lochan-FW plan.
 
 The rules in these notes hold for the signed-off block. The measured figures
-are from run 14, which was routed on the trial outline of 2,400 x 1,600 um
-before the outline was frozen, and every table that holds them says so. Each
-of those tables is written by ``make handoff`` from the routed database (see
-Hand-off views), so the figures of the signed-off run can replace them table
-by table.
+are from run 15, the signed-off run on the frozen outline, and every table
+that holds them says so. Its stages up to detailed route ran at commit
+5fecc90 and the repair stage onward at fd5c075. Sign-off passed, with 29
+checks passed and five not applicable. The pin, clock, port and scan figures are written by
+``make handoff`` from the routed database (see Hand-off views), and the power
+and IR figures come from the sign-off report.
 
 Outline and pins
 ================
@@ -28,11 +29,9 @@ block, and the east edge has no pins.
 Every signal pin is 0.30 x 1.00 um on the die edge. West-edge pins are on
 Metal3, north and south pins on Metal2. In each group the pins are sorted by
 name, with bus bits in index order, and they run from south to north on the
-west edge and from west to east on the north and south edges. Sides, layers
-and order stay as in the table below. The positions are those of run 14 on the
-trial outline, and they will move with the frozen floorplan.
+west edge and from west to east on the north and south edges.
 
-.. list-table:: Pins, run 14 on the trial outline (die coordinates, pin centres)
+.. list-table:: Pins, run 15 (die coordinates, pin centres)
    :header-rows: 1
    :widths: 22 9 10 8 31 20
 
@@ -65,13 +64,13 @@ trial outline, and they will move with the frozen floorplan.
      - Metal3
      - 163
      - ``tap_tdata[0]`` to ``tap_tvalid``
-     - y = 561.54 to 1,037.82, 2.94
+     - y = 581.70 to 1,126.02, 3.36
    * - ``report_*``
      - north
      - Metal2
      - 67
      - ``report_tdata[0]`` to ``report_tvalid``
-     - x = 39.84 to 673.44, 9.60
+     - x = 39.84 to 800.16, 11.52
    * - ``clk_tb``, ``rst_tb_n``, ``tb_seconds``
      - south
      - Metal2
@@ -85,7 +84,7 @@ trial outline, and they will move with the frozen floorplan.
      - ``scan_en`` to ``scan_out[7]``
      - x = 300.00 to 453.60, 9.60
 
-On the frozen outline the floorplan keeps ``clk_core`` within 60 um of the
+The floorplan keeps ``clk_core`` within 60 um of the
 south-west corner, the tap pins beside the parser at the middle of the west
 edge, and the report pins over the logic column. The report pins must stay
 west of the SRAM column, because the SD buffer under the rest of the north
@@ -126,7 +125,7 @@ clock pins are planned 0.80 ns before the registers that capture their read
 data. The chip sees the tree only through the block's latency, which the
 Liberty model carries.
 
-.. list-table:: Clock arrival from the clock pin, run 14 on the trial outline
+.. list-table:: Clock arrival from the clock pin, run 15
    :header-rows: 1
    :widths: 52 24 24
 
@@ -135,43 +134,81 @@ Liberty model carries.
      - Fast (ns)
    * - Mean over the ``clk_core`` registers, midway between early and late
        (the reference of the port budgets)
-     - 2.592
-     - 1.116
+     - 2.393
+     - 1.061
    * - Mean over the ``clk_tb`` registers, as above
-     - 2.567
-     - 1.093
+     - 2.375
+     - 1.015
    * - Registers at the tap inputs and ``tap_tready``, late
-     - 2.725 to 2.823
-     - 1.179 to 1.231
+     - 2.500 to 2.608
+     - 1.115 to 1.144
    * - Registers at the verdict ports, late
-     - 2.570 to 2.735
-     - 1.105 to 1.180
+     - 2.455 to 2.602
+     - 1.076 to 1.136
    * - Registers at the report ports, late
-     - 2.786 to 2.803
-     - 1.221 to 1.234
+     - 2.514 to 2.560
+     - 1.122 to 1.133
    * - Registers at ``tb_seconds``, late
-     - 2.710 to 2.714
-     - 1.154 to 1.159
+     - 2.508 to 2.515
+     - 1.073 to 1.078
    * - SRAM clock pins, late
-     - 1.947 to 2.090
+     - 1.701 to 1.833
      - not measured
    * - Every ``clk_core`` register, late (insertion limit 3.0 ns at slow)
-     - 2.570 to 2.978
+     - 2.380 to 2.667
      - not measured
    * - Model clock tree path of ``clk_core``, minimum and maximum
-     - 1.797, 2.777
-     - 0.784, 1.276
+     - 1.539, 2.513
+     - 0.708, 1.151
 
 Late arrivals include the 5% derate of the constraints. The figures come from
 the trunk table below and from the port reports of the hand-off
-(``reports/ports_slow.txt`` and ``reports/ports_fast.txt``).
+(``reports/ports_slow.txt`` and ``reports/ports_fast.txt``). Sign-off takes
+its own mean over the same registers and reads 2.394 ns for ``clk_core`` at
+the slow corner, about 1 ps above the port report.
+
+The clock checks of the flow (``make clock-checks`` and
+``make gate-enables``) read the routed block at the slow corner with
+extracted parasitics and the 5% derate.
+
+.. list-table:: Clock tree checks, run 15
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Check
+     - Result
+     - Limit
+   * - Insertion delay, worst ``clk_core`` sink with the SRAM clock pins
+     - 2.667 ns
+     - 3.0 ns
+   * - Skew over the 8,083 ``clk_core`` registers
+     - 0.287 ns
+     - 0.6 ns
+   * - ``clk_core`` flops behind the six regional gates
+     - 91.8%
+     - at least 75%
+   * - Regional gate latency against the trunk plan, worst
+     - 84 ps early (``u_gate_offer``)
+     - 150 ps
+   * - Setup slack of the gate enables, worst
+     - +3.059 ns (``u_gate_sd``)
+     - reported only
+   * - Port register skew from the mean, ``clk_core`` in ``func``, worst
+       corner (sign-off)
+     - 0.086 ns (slow)
+     - 0.5 ns
+   * - Port register skew from the mean, every clock, mode and corner
+       (sign-off)
+     - 0.124 ns (``shift``, slow)
+     - 1.2 ns
 
 The trunk plan (``flow/trunk_plan.tcl``) gives a target at the slow corner for
 each regional gate and SRAM clock pin, and the specification's limit is 150 ps
 between a gate's target and its routed latency. The table is written by
 ``flow/trunk_table.tcl`` into ``trunk_table.rst`` of the hand-off folder.
 
-.. list-table:: Trunk plan (fourth version) against run 14, slow corner, extracted parasitics, late arrival with the 5% derate
+.. list-table:: Trunk plan (sixth version) against run 15, slow corner,
+   extracted parasitics, late arrival with the 5% derate
    :header-rows: 1
 
    * - Sink
@@ -179,73 +216,73 @@ between a gate's target and its routed latency. The table is written by
      - Routed (ns)
      - Difference (ns)
    * - ``u_gate_lookup``
-     - 1.16
-     - 1.130
-     - -0.030
+     - 0.65
+     - 0.601
+     - -0.049
    * - ``u_gate_parse``
-     - 0.87
-     - 0.790
-     - -0.080
+     - 0.72
+     - 0.678
+     - -0.042
    * - ``u_gate_insert``
-     - 0.85
-     - 0.774
-     - -0.076
+     - 0.67
+     - 0.646
+     - -0.024
    * - ``u_gate_sd``
-     - 1.24
-     - 1.275
-     - +0.035
+     - 0.99
+     - 0.910
+     - -0.080
    * - ``u_gate_offer``
-     - 1.04
-     - 1.040
-     - +0.000
+     - 0.81
+     - 0.726
+     - -0.084
    * - ``u_gate_stats``
-     - 0.80
-     - 0.791
-     - -0.009
+     - 0.72
+     - 0.674
+     - -0.046
    * - ``u_ph_way0.u_sram.u_macro_low/A_CLK``
-     - 1.95
-     - 1.981
-     - +0.031
+     - 1.75
+     - 1.763
+     - +0.013
    * - ``u_ph_way0.u_sram.u_macro_high/A_CLK``
-     - 1.95
-     - 1.950
-     - +0.000
+     - 1.75
+     - 1.741
+     - -0.009
    * - ``u_ph_way1.u_sram.u_macro_low/A_CLK``
-     - 1.95
-     - 1.987
-     - +0.037
+     - 1.75
+     - 1.760
+     - +0.010
    * - ``u_ph_way1.u_sram.u_macro_high/A_CLK``
-     - 1.95
-     - 1.955
-     - +0.005
+     - 1.75
+     - 1.738
+     - -0.012
    * - ``u_offer.g_way[0].u_way.u_memory.u_macro_low/A_CLK``
-     - 1.95
-     - 2.023
-     - +0.073
+     - 1.75
+     - 1.767
+     - +0.017
    * - ``u_offer.g_way[0].u_way.u_memory.u_macro_high/A_CLK``
-     - 1.95
-     - 2.090
-     - +0.140
+     - 1.75
+     - 1.833
+     - +0.083
    * - ``u_offer.g_way[1].u_way.u_memory.u_macro_low/A_CLK``
-     - 1.95
-     - 2.020
-     - +0.070
+     - 1.75
+     - 1.758
+     - +0.008
    * - ``u_offer.g_way[1].u_way.u_memory.u_macro_high/A_CLK``
-     - 1.95
-     - 2.090
-     - +0.140
+     - 1.75
+     - 1.825
+     - +0.075
    * - ``u_sd.u_buffer.u_macro_low/A_CLK``
-     - 1.95
-     - 1.998
-     - +0.048
+     - 1.75
+     - 1.707
+     - -0.043
    * - ``u_sd.u_buffer.u_macro_high/A_CLK``
-     - 1.95
-     - 1.947
-     - -0.003
-   * - Registers, mean of 8082
-     - 2.75
-     - 2.751 (2.570 to 2.978)
-     - +0.001
+     - 1.75
+     - 1.701
+     - -0.049
+   * - Registers, mean of 8083
+     - 2.55
+     - 2.546 (2.380 to 2.667)
+     - -0.004
 
 Port timing
 ===========
@@ -275,7 +312,7 @@ the hand-off (``reports/ports_slow.txt`` and ``reports/ports_fast.txt``). Setup
 and hold are against the clock at the block's clock pin. Clock-to-output is
 taken at the 10 fF load of the constraints.
 
-.. list-table:: Port budgets and the timing model, run 14 on the trial outline
+.. list-table:: Port budgets and the timing model, run 15
    :header-rows: 1
    :widths: 28 10 10 13 13 13 13
 
@@ -289,71 +326,71 @@ taken at the 10 fF load of the constraints.
    * - ``tap_*`` inputs
      - clk_core
      - 3.2
-     - setup -1.242
-     - setup -0.596
-     - 1.827
-     - 0.809
+     - setup -0.896
+     - setup -0.495
+     - 1.603
+     - 0.724
    * - ``tap_tready``
      - clk_core
      - 3.2
-     - 3.388
-     - 1.443
+     - 3.346
+     - 1.425
      -
      -
    * - ``verdict_ready``
      - clk_core
      - 3.6
-     - setup 0.486
-     - setup 0.115
-     - 1.726
-     - 0.783
+     - setup 0.540
+     - setup 0.120
+     - 1.538
+     - 0.727
    * - ``verdict_*`` outputs
      - clk_core
      - 3.6
-     - 3.520
-     - 1.462
+     - 3.343
+     - 1.405
      -
      -
    * - ``report_tready``
      - clk_core
      - 4.4
-     - setup 0.062
-     - setup -0.067
-     - 1.423
-     - 0.658
+     - setup 0.238
+     - setup -0.012
+     - 1.235
+     - 0.572
    * - ``report_*`` outputs
      - clk_core
      - 4.4
-     - 3.405
-     - 1.455
+     - 3.045
+     - 1.338
      -
      -
    * - ``tb_seconds``
      - clk_tb
      - 16.0
-     - setup -1.419
-     - setup -0.643
-     - 1.665
-     - 0.728
+     - setup -1.271
+     - setup -0.578
+     - 1.542
+     - 0.671
    * - ``rst_core_n``, ``rst_tb_n``
      - own clock
      - 4.0
-     - setup -1.401
-     - setup -0.630
+     - setup -0.763
+     - setup -0.340
      - none
      - none
    * - ``scan_in`` in ``func``
-     - clk_core
+     - clk_core, clk_tb for ``scan_in[0]``
      - 4.0
-     - setup -0.702
-     - setup -0.373
-     - 1.613
-     - 0.715
+     - setup -0.464
+     - setup -0.322
+     - 1.514
+     - 0.662
    * - ``scan_out`` in ``func``
      - clk_core
      - 4.0
-     - 4.188
-     - 1.793
+     - 4.023
+     - 1.740
      -
      -
 
@@ -373,10 +410,9 @@ The model leaves these out, and the chip must allow for them itself:
   with no hold check (see Resets).
 
 We write the model from a copy of the ``func`` constraints without
-``set_driving_cell``. With the driving cell in, every clock-to-output arc came
-out 0.059 ns later at the slow corner, and the clock tree paths 0.055 to
-0.064 ns later, because the model counts the delay of the constraints' port
-driver. The chip would then count its own driver on top of it.
+``set_driving_cell``. With the driving cell in, the model would count the
+delay of the constraints' port driver in every clock-to-output arc and clock
+tree path, and the chip would then count its own driver on top of it.
 
 Resets
 ======
@@ -474,8 +510,8 @@ Power grid and power
      - block
      - Block grid and supply pins. VDD and VSS straps, vertical, 2.2 um wide,
        one strap of each net every 75.6 um over the whole core height. In
-       run 14 there are 31 of each, VSS from x = 43.84 um and VDD from
-       x = 81.64 um.
+       run 15 there are 33 of each, VSS from x = 43.84 to 2,463.04 um and
+       VDD from x = 81.64 to 2,500.84 um.
    * - TopMetal2
      - chip
      - The block has no shape on it. The chip's straps cross the TopMetal1
@@ -486,14 +522,22 @@ strap of the chip in every 200 um of the block's height. It feeds each
 TopMetal1 strap only where such a strap would cross it, at y = 100 um and then
 every 200 um (``flow/power_sources.tcl``, which writes the feed points that
 sign-off reads). A wider pitch of the chip's straps needs a new block
-analysis, because fed only at its two ends a TopMetal1 strap alone would drop
-about 11 mV.
+analysis, because the Lochan-FW plan (section IR-drop estimate) puts the drop
+of a TopMetal1 strap fed only at its two ends at about 11 mV.
+
+The feed points read by run 15 were still those written on the trial
+outline. They lie at y = 100 to 1,500 um on the 31 western straps of each
+net (x up to 2,311.84 um for VSS and 2,349.64 um for VDD), 248 points per
+net. The two eastern straps of each net, over the SRAM column, were fed only
+through the grid below them. Fewer feed points can only raise the computed
+drop, so the figures below are on the safe side. The feed points must be
+written again from the frozen grid before the next IR analysis.
 
 The drops of block and chip add, so the specification's 3% per rail is shared
 between them. The block's part is small, and the rest is left to the chip's
 TopMetal2 and the package.
 
-.. list-table:: Power and IR drop, run 14 on the trial outline
+.. list-table:: Power and IR drop, run 15
    :header-rows: 1
    :widths: 50 50
 
@@ -501,13 +545,17 @@ TopMetal2 and the package.
      - Value
    * - Power at the workload (final netlist, extracted parasitics, testbench
        workload at 125 MHz, typical corner)
-     - 69.96 mW
+     - 69.06 mW
+   * - Clock network, part of the above
+     - 24.84 mW
+   * - SRAM macros, part of the above
+     - 18.69 mW
    * - Static IR drop, VDD
-     - 1.10 mV (0.092% of 1.20 V)
+     - 1.12 mV (0.093% of 1.20 V)
    * - Static IR drop, VSS
-     - 1.02 mV (0.085%)
+     - 1.49 mV (0.124%)
    * - Share of the 3% limit used by the block (36 mV at 1.20 V)
-     - about 3%
+     - about 4%
 
 SRAM test pins
 ==============
@@ -539,14 +587,14 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
        regional gate is forced on through its ``SCE`` pin. The internal resets
        follow the reset pins, which the tester holds high during the shift.
 
-.. list-table:: Scan chains, run 14 (``reports/scan_chains.txt``)
+.. list-table:: Scan chains, run 15 (``reports/scan_chains.txt``)
    :header-rows: 1
    :widths: 40 60
 
    * - Item
      - Value
    * - Scan flops
-     - 8,101 in eight chains
+     - 8,102 in eight chains
    * - Chain length
      - 1,012 or 1,013 flops, so a load takes 1,013 shift cycles (40.5 us at
        25 MHz)

@@ -874,7 +874,7 @@ routed vias counted into the resistance:
      - 0.200
 
 With these values run 14's global-routed database reads the ten paths at
--0.82 to -0.31 ns against -1.10 to -0.72 ns extracted. The 0.28 to 0.41 ns
+-0.82 to -0.24 ns against -1.10 to -0.72 ns extracted. The 0.28 to 0.54 ns
 that remain sit on small gates driving nets in full bundles (0.23 to 0.26 fF/um)
 with twice the global route's vias, so the global-route repair works to a setup
 margin of 0.30 ns. The clock nets read 0.2 to 0.3 ns late with these values;

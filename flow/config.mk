@@ -46,7 +46,7 @@ export HOLD_MARGIN := 0.08
 
 # GLOBAL ROUTE
 # Setup margin of the repairs at the end of the tree stage and at global route, whose estimates
-# read 0.28 to 0.41 ns better than the extraction on run 14's worst paths even with fitted layer
+# read 0.28 to 0.54 ns better than the extraction on run 14's worst paths even with fitted layer
 # values (flow/layer_rc.tcl).
 export GRT_SETUP_MARGIN := 0.30
 

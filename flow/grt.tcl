@@ -33,7 +33,7 @@ puts [format "global route: setup %.3f ns at slow, hold %.3f ns at fast" $setup_
 # is routed again below. A detour lengthens a weak gate's slope long before the library's
 # limit, so repair here works to a slope of 1.0 ns, which buffers those nets. A second round
 # gave its gain back at the next full route, since other nets then took the detours.
-# The estimate still reads 0.28 to 0.41 ns better than the extraction on run 14's ten worst paths
+# The estimate still reads 0.28 to 0.54 ns better than the extraction on run 14's ten worst paths
 # once the layer values are fitted: small gates on nets routed in full bundles, with twice the
 # global route's vias. Setup is therefore repaired here to that margin, and the SRAM pins and
 # every other limit to 10% inside the library's figures.

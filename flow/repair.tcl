@@ -3,8 +3,9 @@
 # paths between the two functional clocks are set aside, because in shift both trees carry
 # clk_scan and the lockup latch joins them. In shift the reset pins reach the flops' reset pins
 # straight through the reset multiplexers and are timed like any other port, so their removal
-# is repaired here too, with the same margin: run 14 ended with rst_tb_n at +0.059 ns of
-# removal slack at the fast corner in shift, which no repair had seen.
+# is repaired here too, with the same margin: run 14's sign-off read rst_tb_n at +0.087 ns of
+# removal slack at the fast corner in shift, which no repair had seen. The Gray count into the
+# first synchronizer stage, which joins the two trees in shift, is still set aside here.
 proc repair_shift_hold {margin} {
   set reset_ports [get_ports {rst_core_n rst_tb_n}]
   unset_case_analysis [get_ports scan_en]

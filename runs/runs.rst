@@ -209,12 +209,12 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - ``15_frozen_outline.rst``
    * - 15
      - as trial 30
-     - make signoff from a clean clone of 5fecc90, trunk plan version 6
-     - 37,257 (synthesis, all cells)
-     - +0.207 tree; -0.065 at global route (fitted estimate)
-     - -0.725 at global route
-     - +0.083 at global route
+     - make signoff from a clean clone of 5fecc90 to detailed route, resumed at fd5c075 from the repair stage; trunk plan version 6; SIGNOFF PASS
+     - 37,247 (sign-off's count)
+     - +0.122 (sign-off); +0.027 own extraction before repair; -0.065 at global route
+     - 0 (sign-off)
+     - all hold checks pass (sign-off), worst +0.038 (shift, fast)
      - 0
-     - 
-     - 47.2% floorplan
+     - clean (2,153 s); 0 open nets, 0 router markers
+     - 52.7% (sign-off)
      - ``15_frozen_outline.rst``

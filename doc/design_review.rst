@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work began by reviewers who had no part in it. They had the requirements
-and the plan, and nothing else. Each finding below came with a concrete failing case, and the plan was fixed
-before the RTL was written. A second reading of the plan against the same two documents raised five more cases
-(R2-1 to R2-5), which were folded into the specification in the same way. The last column names the test or
-run that exercises the finding, and says so where it exercises only part of it. Runs are testbench runs
-(``+test=NAME``) unless marked otherwise, and their results are in the README and in ``runs/``.
+The plan was reviewed in one round by three reviewers, who had only the requirements and the plan. Each
+looked for one kind of failure across the whole design: ordinary operation; limits, errors and mode changes;
+and the budgets. Each finding below came with a concrete failing case, and the plan was fixed. A second
+reading of the plan against the same two documents raised five more cases (R2-1 to R2-5), which were folded
+into the specification in the same way. The last column names the test or run that exercises the finding,
+and says so where it exercises only part of it. Runs are testbench runs (``+test=NAME``) unless marked
+otherwise, and their results are in the README and in ``runs/``.
 
 .. list-table::
    :header-rows: 1

@@ -1720,7 +1720,14 @@ controller before the change (``runs/``). The Murphi models still follow the
 old rule and were not brought to the new one. Reading the change showed one
 more deviation, which stays open: when a request's own key comes back into the
 hand and is dropped at the chain bound, the controller counts PH_INSERT as
-well as PH_FAIL, where the specification counts PH_FAIL only.
+well as PH_FAIL, where the specification counts PH_FAIL only. The bench case
+``own_key_drop`` provokes it and fails, as a listed miss. The request and a
+resident learned entry share a home row whose other homes are static, so the
+two swap in that row until the sixteenth move drops the request's own key at a
+full stash. The PH_FAIL report carries that key as specified, and PH_INSERT
+then reads 1 where the specification gives 0. The case is run by hand
+(``tb/run_bench.sh own_key_drop``) and is not one of the sign-off runs, which
+must all pass. Its keys come from ``tests/cases/own_key_drop_keys.py``.
 
 * The sign-off command runs the testbench on the RTL and the netlists with
   coverage and mutants, and it checks equivalence, the clock crossing, timing

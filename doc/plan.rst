@@ -1673,9 +1673,10 @@ The other checks are these:
 * Two small Murphi models of the pinhole table run outside CI with
   ``make model``. The message model lets the steps of the controller, the
   aging scan, the requesters and the lookups interleave in any order, and it
-  leaves out the slot frame, the row registers, the table clear and the
-  expiry wrap. The pipeline model follows the slot frame cycle by cycle with
-  every key on the same two homes, and it leaves out the table clear, the
+  leaves out the slot frame, the row registers, the table clear, the expiry
+  wrap, the PH_AGED counter and the wait for the PH_FAIL report. The pipeline
+  model follows the slot frame cycle by cycle with every key on the same two
+  homes, and it leaves out the table clear, the
   clock gate, the PH_AGED counter, the expiry values, the offer table and the
   hash functions. Both check DR-5 and R2-1.
 
@@ -1695,32 +1696,48 @@ while the controller waits for its PH_FAIL report. A delete clears every valid
 copy of its key, live or expired.
 
 The models are 2 ways of 2 rows (1 row in the message model), 4 keys, a stash
-of 1 and a chain bound of 2. The pipeline model explores 9,384,830 states in
-about 130 s and the message model 534,024 states in about 12 s. With the
-discard rule taken out, the pipeline model fails with an aging clear that
-erases a row written after its scan read (24 edges), which the ``aging`` bench
-run covers at full size. The models also showed three behaviours:
+of 1 and a chain bound of 2. With two threads the pipeline model explores
+8,410,866 states in about 185 s and the message model 545,640 states in about
+21 s. With the discard rule taken out, the pipeline model fails with an aging
+clear that erases a row written after its scan read (24 edges), which the
+``aging`` bench run covers at full size.
 
-* Under this slot use a clear offer is always taken by the end of slot 2, so
-  the scanner's re-read and the cancel of a pending clear by a later write
-  never act. Only the withdrawal at acceptance does. The logic stays as a
-  guard, and we list this as a weakness.
-* A PH_FAIL could be raised for an entry in hand that had already expired,
-  because the hand's liveness was not checked.
-* A live displaced entry could be dropped while the stash held an expired
-  entry that had not been dropped yet, because a full stash counted valid
-  entries.
+Both models follow the stash rule of the interface specification (Insertion
+and refresh, step 5). An entry sent to the stash takes a free place, or else a
+place that holds an expired learned entry, and it is dropped only when every
+place holds a live entry. The pipeline model fixes the outcome at the apply
+edge, where the controller registers the liveness of the entry and of the
+stash places, and acts on it at the next edge. Both models record each entry
+dropped at a full stash as it was when dropped, and check two more invariants:
 
-The last two were defects. The controller now counts a stash full only when
-every place holds a live entry, lets an entry take a place that holds an
-expired learned entry, and drops an expired entry in hand without a report;
-the interface specification states the rule (Insertion and refresh, step 5),
-and the ``stash_expiry`` bench run provokes both cases and fails on the
-controller before the change (``runs/``). The Murphi models still follow the
-old rule and were not brought to the new one. Reading the change showed one
-more deviation, which stays open: when a request's own key comes back into the
-hand and is dropped at the chain bound, the controller counts PH_INSERT as
-well as PH_FAIL, where the specification counts PH_FAIL only. The bench case
+* No live entry is dropped while the stash holds an expired entry that has not
+  been dropped yet.
+* No PH_FAIL is raised for an entry that had expired when it was dropped.
+
+Both were run against the earlier rule, in which a full stash counted valid
+entries and every dropped entry was reported. The first invariant fails when a
+learned key expires in the stash and a new learn of that key finds both homes
+static (34 edges in the pipeline model, 18 steps in the message model). The
+second fails when an entry expires during a kick-out chain and reaches the full
+stash at the bound (42 edges, 21 steps). These were the two defects that the
+models first showed, and the controller now follows the rule. The
+``stash_expiry`` bench run provokes both cases and fails on the controller
+before the change (``runs/``).
+
+The models also showed that under this slot use a clear offer is always taken
+by the end of slot 2, so the scanner's re-read and the cancel of a pending
+clear by a later write never act. Only the withdrawal at acceptance does. The
+logic stays as a guard, and we list this as a weakness. In the message model an
+expired entry in hand is still dropped at its next move without a report,
+where the controller and the pipeline model move it on. Liveness is judged at
+the apply edge, as the controller's registered views do, so an expiry in the
+one cycle between that view and the drop is not counted against the first
+invariant.
+
+One deviation stays open, and the models leave the event counters out, so
+they do not check it. When a request's own key comes back into the hand and is
+dropped at the chain bound, the controller counts PH_INSERT as well as
+PH_FAIL, where the specification counts PH_FAIL only. The bench case
 ``own_key_drop`` provokes it and fails, as a listed miss. The request and a
 resident learned entry share a home row whose other homes are static, so the
 two swap in that row until the sixteenth move drops the request's own key at a

@@ -1,7 +1,8 @@
--- Left out: the slot frame, the row registers, the table clear after reset and
--- the 16-bit expiry wrap. Every step of a unit is atomic, and steps of
--- different units interleave in any order, so the rules are checked for any
--- timing between the controller, the aging scan, the requesters and lookups.
+-- Left out: the slot frame, the row registers, the table clear after reset, the
+-- 16-bit expiry wrap, the PH_AGED counter and the wait for a PH_FAIL report to
+-- be taken. Every step of a unit is atomic, and steps of different units
+-- interleave in any order, so the rules are checked for any timing between the
+-- controller, the aging scan, the requesters and lookups.
 -- Each way has one row, which every key shares. A macro write is seen by the
 -- aging scan and by the pending clears in the same step.
 
@@ -42,6 +43,13 @@ type
 
   expect_t: enum { ABSENT, PRESENT_LEARNED, PRESENT_STATIC };
 
+  drop_t: record
+    valid: boolean;
+    live: boolean;                       -- dropped entry was live
+    stale: boolean;                      -- stash held an expired entry not yet dropped
+    reported: boolean;                   -- PH_FAIL raised
+  end;
+
 var
   -- TABLE
   home_row: array[way_t] of entry_t;
@@ -70,6 +78,7 @@ var
   -- REFERENCE
   expect: array[key_t] of expect_t;
   committed: boolean;
+  dropped: drop_t;                       -- last entry dropped at a full stash, until the next job
 
 -- HELPERS
 
@@ -242,28 +251,51 @@ begin
   make_empty(written);
 end;
 
+procedure clear_drop();
+begin
+  dropped.valid := false;
+  undefine dropped.live;
+  undefine dropped.stale;
+  undefine dropped.reported;
+end;
+
 procedure stash_or_drop(e: entry_t; displaced: boolean);
 var
   placed: boolean;
 begin
-  if !is_live(e) then
-    return;
-  end;
+  -- free place first, then one holding an expired entry
   placed := false;
   for i: stash_index_t do
-    if !placed & !is_live(stash[i]) then
+    if !placed & !stash[i].valid then
       stash[i] := e;
       placed := true;
     end;
   end;
-  if displaced then
-    if !placed then
-      assert e.kind != STATIC "static entry dropped";
-      cover "displaced entry dropped" true;
-      expect[e.key] := ABSENT;
+  for i: stash_index_t do
+    if !placed & !is_live(stash[i]) then
+      cover "expired stash entry replaced" true;
+      stash[i] := e;
+      placed := true;
     end;
-  elsif placed then
-    commit_insert(e.key, e.kind = STATIC);
+  end;
+  if placed then
+    if !displaced then
+      commit_insert(e.key, e.kind = STATIC);
+    end;
+    return;
+  end;
+
+  -- full stash
+  dropped.valid := true;
+  dropped.live := is_live(e);
+  dropped.stale := exists i: stash_index_t do stash[i].valid & !is_live(stash[i]) end;
+  dropped.reported := is_live(e);
+  if !is_live(e) then
+    cover "expired entry dropped at a full stash" true;
+  elsif displaced then
+    assert e.kind != STATIC "static entry dropped";
+    cover "displaced entry dropped" true;
+    expect[e.key] := ABSENT;
   else
     assert !committed "request took effect twice";
     cover "insert failed" true;
@@ -472,6 +504,7 @@ begin
     expect[k] := ABSENT;
   end;
   committed := false;
+  clear_drop();
 end;
 
 -- REQUESTERS
@@ -549,6 +582,7 @@ begin
   job_operation := request.operation;
   job_key := request.key;
   committed := false;
+  clear_drop();
   control := READ;
   request.valid := false;
   undefine request.operation;
@@ -572,6 +606,7 @@ begin
     end;
   end;
   committed := false;
+  clear_drop();
   control := READ;
 end;
 
@@ -698,6 +733,12 @@ invariant "pending clear only for an expired row"
   forall w: way_t do
     pending[w] -> (home_row[w].valid & home_row[w].kind = EXPIRED)
   end;
+
+invariant "no live entry dropped while the stash holds an expired one"
+  (dropped.valid & dropped.live) -> !dropped.stale;
+
+invariant "PH_FAIL only for an entry live at its drop"
+  (dropped.valid & dropped.reported) -> dropped.live;
 
 liveness "controller returns to idle"
   control = IDLE;

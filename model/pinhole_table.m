@@ -85,6 +85,14 @@ type
 
   expect_t: enum { ABSENT, PRESENT_LEARNED, PRESENT_STATIC };
 
+  stash_action_t: enum { STASH_PLACE, STASH_DISCARD, STASH_REPORT };
+
+  drop_t: record
+    valid: boolean;
+    live: boolean;                       -- dropped entry was live
+    stale: boolean;                      -- stash held an expired entry not yet dropped
+  end;
+
 var
   slot: slot_t;
 
@@ -128,6 +136,8 @@ var
 
   -- STASH AND PENDING CLEARS
   stash: array[stash_index_t] of entry_t;
+  stash_action: stash_action_t;          -- fixed at the apply edge
+  stash_place: stash_index_t;
   pending: array[way_t] of clear_t;
 
   -- AGING SCAN
@@ -143,6 +153,7 @@ var
   -- REFERENCE
   expect: array[key_t] of expect_t;
   committed: boolean;
+  dropped: drop_t;                       -- entry dropped at a full stash, seen at its drop
 
   -- PORT ACTIVITY OF ONE EDGE
   port_used: way_flags_t;
@@ -176,16 +187,29 @@ end;
 function stash_full(): boolean;
 begin
   for i: stash_index_t do
-    if !stash[i].valid then
+    if !is_live(stash[i]) then
       return false;
     end;
   end;
   return true;
 end;
 
+function stash_stale(): boolean;
+begin
+  for i: stash_index_t do
+    if stash[i].valid & !is_live(stash[i]) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 function failing(): boolean;
 begin
-  return state = STASH & stash_full();
+  if state != STASH then
+    return false;
+  end;
+  return stash_action = STASH_REPORT;
 end;
 
 -- A dropped entry in hand is hidden from lookups while its report waits.
@@ -467,7 +491,12 @@ begin
   undefine moves;
   undefine drain_index;
   stash_from_hand := false;
+  undefine stash_action;
+  undefine stash_place;
   undefine job_age;
+  dropped.valid := false;
+  undefine dropped.live;
+  undefine dropped.stale;
 end;
 
 procedure start_job(operation: operation_t; e: entry_t; placed: boolean);
@@ -686,21 +715,57 @@ begin
   first := false;
 end;
 
--- A dropped entry leaves the reference at once, though the controller waits for the report.
+-- The controller registers the liveness of the entry sent and of every stash
+-- place at the apply edge and acts on that view at the next edge, so the
+-- outcome is fixed here. A dropped entry leaves the reference at once, though
+-- the controller waits for the report.
 procedure enter_stash();
+var
+  sent: entry_t;
+  found: boolean;
 begin
   state := STASH;
-  if stash_full() then
-    if stash_from_hand then
-      if is_live(hand) then
-        assert hand.kind != STATIC "static entry dropped";
-        cover "displaced entry dropped" true;
-        expect[hand.key] := ABSENT;
-      end;
-    else
-      commit_failure(entry.key);
-      cover "insert failed" true;
+  if stash_from_hand then
+    sent := hand;
+  else
+    sent := entry;
+  end;
+
+  -- free place first, then one holding an expired entry
+  found := false;
+  for i: stash_index_t do
+    if !found & !stash[i].valid then
+      stash_place := i;
+      found := true;
     end;
+  end;
+  for i: stash_index_t do
+    if !found & !is_live(stash[i]) then
+      stash_place := i;
+      found := true;
+    end;
+  end;
+  if found then
+    stash_action := STASH_PLACE;
+    return;
+  end;
+
+  -- full stash
+  dropped.valid := true;
+  dropped.live := is_live(sent);
+  dropped.stale := stash_stale();
+  if !is_live(sent) then
+    cover "expired entry dropped at a full stash" true;
+    stash_action := STASH_DISCARD;
+  elsif stash_from_hand then
+    assert hand.kind != STATIC "static entry dropped";
+    cover "displaced entry dropped" true;
+    expect[hand.key] := ABSENT;
+    stash_action := STASH_REPORT;
+  else
+    commit_failure(entry.key);
+    cover "insert failed" true;
+    stash_action := STASH_REPORT;
   end;
 end;
 
@@ -774,32 +839,31 @@ begin
 end;
 
 procedure stash_step(report_ready: boolean);
-var
-  placed: boolean;
 begin
-  if !stash_full() then
-    placed := false;
-    for i: stash_index_t do
-      if !placed & !stash[i].valid then
-        if stash_from_hand then
-          stash[i] := hand;
-        else
-          stash[i] := entry;
-        end;
-        placed := true;
-      end;
+  switch stash_action
+  case STASH_PLACE:
+    if stash[stash_place].valid then
+      assert !is_live(stash[stash_place]) "stash place taken from a live entry";
+      cover "expired stash entry replaced" true;
     end;
     if stash_from_hand then
+      stash[stash_place] := hand;
       make_empty(hand);
     else
+      stash[stash_place] := entry;
       commit_insert(entry.key, job_kind = ADD_STATIC);
     end;
     finish_job();
-  elsif report_ready then
-    if stash_from_hand then
-      make_empty(hand);
-    end;
+  case STASH_DISCARD:
+    make_empty(hand);
     finish_job();
+  case STASH_REPORT:
+    if report_ready then
+      if stash_from_hand then
+        make_empty(hand);
+      end;
+      finish_job();
+    end;
   end;
 end;
 
@@ -1064,6 +1128,8 @@ begin
   for i: stash_index_t do
     make_empty(stash[i]);
   end;
+  undefine stash_action;
+  undefine stash_place;
   lookup_busy := false;
   undefine lookup_side_hit;
   undefine lookup_expected;
@@ -1078,6 +1144,8 @@ begin
     expect[k] := ABSENT;
   end;
   committed := false;
+  undefine dropped;
+  dropped.valid := false;
 end;
 
 -- ENVIRONMENT
@@ -1245,6 +1313,12 @@ invariant "static entries stay live"
   forall k: key_t do
     expect[k] = PRESENT_STATIC -> lookup_hits(k)
   end;
+
+invariant "no live entry dropped while the stash holds an expired one"
+  (dropped.valid & dropped.live) -> !dropped.stale;
+
+invariant "PH_FAIL only for an entry live at its drop"
+  failing() -> (dropped.valid & dropped.live);
 
 liveness "controller returns to idle"
   state = IDLE;

@@ -218,3 +218,14 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - clean (2,153 s); 0 open nets, 0 router markers
      - 52.7% (sign-off)
      - ``15_frozen_outline.rst``
+   * - 16
+     - as trial 30
+     - make signoff from a clean clone of 32d0ee0 with an empty build folder, nothing resumed; SIGNOFF PASS
+     - 37,247 (sign-off's count)
+     - +0.122 (sign-off); +0.027 own extraction before repair; -0.065 at global route
+     - 0 (sign-off)
+     - all hold checks pass (sign-off), worst +0.038 (shift, fast)
+     - 0
+     - clean (2,107 s); 0 open nets, 0 router markers
+     - 52.7% (sign-off)
+     - ``16_clean_checkout.rst``

@@ -7,7 +7,7 @@ frame order, and opens pinholes for the flows that SOME/IP-SD subscribes set up.
 1,024 pinholes and 512 offers, and a 4 KB SD message buffer), six regional clock gates on a planned clock
 trunk, and eight scan chains, on a die of 2,562 x 1,708 um.
 
-![Routed block, run 15](runs/routed_run15.png)
+![Routed block, run 16 (picture taken from run 15, whose layout run 16 repeats exactly)](runs/routed_run15.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports and behaviour) and
 [doc/plan.rst](doc/plan.rst) (architecture, floorplan, clocking). Integration notes are in
@@ -16,21 +16,18 @@ and the run records in [runs/](runs/runs.rst), which hold the history.
 
 ## Status
 
-**Signed off: run 15 ends in SIGNOFF PASS** (29 checks passed, the lock included; not applicable:
-frozen, rebuilt, levels, faults, record), and every own script passes on its database: the clock
-checks (insertion, skew, gate share, trunk latency) and their damaged copies, the scan flush through
-all eight chains of the final netlist and its broken copy, the four-state simulation and its copy
-with a reset removed, the gate enable report and the hand-off reports with their bad inputs.
+**Signed off: run 16 ends in SIGNOFF PASS** (29 checks passed, the lock included; not applicable:
+frozen, rebuilt, levels, faults, and record, which a recording run writes rather than compares), and
+every own script passes on its database: the clock checks (insertion, skew, gate share, trunk
+latency) and their damaged copies, the scan flush through all eight chains of the final netlist and
+its broken copy, the four-state simulation and its copy with a reset removed, the gate enable report
+and the hand-off reports with their bad inputs.
 
-Run 15 is `make signoff SIGNOFF_ARGS=--record` at 8 threads in a fresh clone beside the locked
-limits. Its stages up to detailed route ran from an empty build folder at commit 5fecc90. Its first
-repair round stopped on a fault of the routed repair script, which commit fd5c075 fixed, and the same
-clone resumed at fd5c075 from the repair stage; the stamps are keyed by content, and fd5c075 changes
-no input of the earlier stages (runs/15_frozen_outline.rst). Run 15 is therefore not yet the one
-`make signoff` from a clean checkout of one commit that the closure needs. The commits after fd5c075
-change records, documents, the testbench cases and comments of two flow scripts (`flow/grt.tcl`,
-`flow/repair.tcl`), which the stage keys count, so a resume at the current commit reruns from the
-tree stage.
+Run 16 is one `make signoff SIGNOFF_ARGS=--record` at 8 threads from a fresh clone of commit 32d0ee0
+with an empty build folder and the locked limits beside it, with nothing resumed (make exit 0,
+runs/16_clean_checkout.rst). Every flow and sign-off figure equals that of run 15, which ran the same
+stages across two commits. The commits after 32d0ee0 change the testbench (one case run by hand),
+the Murphi models, records and documents, and no input of any stage.
 
 Closed:
 
@@ -40,65 +37,69 @@ Closed:
   with the stash rule of the interface specification (Insertion and refresh, step 5) that the Murphi
   pipeline model showed missing: a live entry is kept when the stash holds an expired one, and an
   expired entry in hand is dropped without a report.
-- Testbench: twelve runs pass on the RTL and on the synthesized and final netlists (run 15's sign-off),
-  and on the current commit; `stash_expiry` fails on the controller before the stash fix.
+- Testbench: twelve runs pass on the RTL and on the synthesized and final netlists (run 16's sign-off);
+  `stash_expiry` fails on the controller before the stash fix.
+- Murphi models of the pinhole table on the stash rule of step 5, with two invariants that fail on the
+  earlier rule (`make model`: both pass).
 - Flow on the frozen outline: floorplan with 80 um strip gaps and read registers anchored at their
   SRAM pins, trunk plan version 6, layer values fitted to the extraction at global route, three
-  routed repair rounds (81, 1 and 0 cells changed in run 15), the routed ECO (one buffer), GDS,
+  routed repair rounds (81, 1 and 0 cells changed in run 16), the routed ECO (one buffer), GDS,
   views and hand-off (`make handoff`).
-- Run 15's sign-off: setup, hold, recovery, removal, output and pulse-width checks in both modes at
+- Run 16's sign-off: setup, hold, recovery, removal, output and pulse-width checks in both modes at
   every corner, electrical, clocks and port skew, grid, IR drop, routing, antennas, DRC (0 markers,
-  2,153 s), LVS, parasitics, crossings, equivalence, structure, power, gate-level simulation,
+  2,107 s), LVS, parasitics, crossings, equivalence, structure, power, gate-level simulation,
   coverage, mutants, size and the goals (die area and aspect).
 
 Open:
 
-- One clean-checkout `make signoff` of a single commit (see above).
-- The global-routed database misses its own margin: run 15's global route ended at -0.065 ns on the
+- The global-routed database misses its own margin: run 16's global route ended at -0.065 ns on the
   estimate (TNS -0.725), against the 0.30 ns margin it repairs to. The stash compare paths still
-  read 0.38 to 0.47 ns better on the estimate than extracted (runs/15_estimate_gap.txt).
+  read 0.38 to 0.47 ns better on the estimate than extracted (runs/15_estimate_gap.txt, the same
+  database as run 16). The next run repairs those endpoints at global route to a margin that covers
+  their measured gap.
 - Shift hold at the fast corner is +0.038 ns on the registered Gray count into the first synchronizer
-  stage, a path that the flow's hold repairs, which run under the functional constraints, do not see.
+  stage (run 16), a path that the flow's hold repairs, which run under the functional constraints, do
+  not see. It passes sign-off but is short of the flow's hold margin of 0.08 ns. The next run repairs
+  its hold in the routed repair under the shift constraints.
 - Mutants: three of 30 and four of 20 in control logic survive, each with its reason in doc/plan.rst
   (Test); two change only idle power, and the specification states no idle rule at the ports for a
   bench check to catch them.
 - The design is 37,170 logic cells against the plan's estimate of about 31,000 at the smallest stash
   depth.
 - When a request's own key is dropped at the chain bound, the controller counts PH_INSERT as well as
-  PH_FAIL, where the specification counts PH_FAIL only; no bench run provokes it.
-- The Murphi models still follow the stash rule before the fix.
+  PH_FAIL, where the specification counts PH_FAIL only. The bench case `own_key_drop`, run by hand
+  (`tb/run_bench.sh own_key_drop`) and not among the sign-off runs, provokes it and fails on
+  PH_INSERT read as 1. The RTL is not changed in release 1.0.
 
 ## Targets
 
-Each figure is the latest measured one, with its run and the commit that the run was made from. Flow
-figures are from run 15 unless the row says otherwise. Run 15 ran the stages to detailed route from an
-empty build folder at commit 5fecc90 and the repair stage onward at fd5c075 (see Status). Bench,
-coverage and mutant figures are from the commit that carries this README.
+Each figure is the latest measured one, with its run. Run 16 was made from commit 32d0ee0, and the
+bench, coverage and mutant figures are from its sign-off as well.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock | `clk_core` 8.0 ns (125 MHz), `clk_tb` 40.0 ns, `clk_scan` 40.0 ns | met in both modes | run 15, sign-off |
-| Setup, func (slow / typ / fast) | no violation | +0.122 / +1.589 / +2.217 ns, TNS 0 | run 15, sign-off |
-| Hold, func (slow / typ / fast) | no violation | +0.279 / +0.183 / +0.106 ns | run 15, sign-off |
-| Setup, shift (slow / typ / fast) | no violation | +18.357 / +18.901 / +19.223 ns | run 15, sign-off |
-| Hold, shift (slow / typ / fast) | no violation | +0.236 / +0.102 / +0.038 ns | run 15, sign-off |
-| Clock uncertainty | setup 0.24 ns, hold 50 ps | set in both modes | run 15, sign-off `clocks` |
-| Slew, load and fanout, SRAM pins included | no miss | none; worst SRAM input 0.535 ns against 0.595, worst SRAM output 10.8 fF against 64 | run 15, sign-off |
-| `clk_core` insertion delay, SRAM pins included | at most 3.0 ns | 2.667 ns (planned 2.70) | run 15, `flow/clock_insertion.tcl` |
-| `clk_core` register skew | at most 0.6 ns | 0.287 ns (0.966 ns with the SRAM pins, planned early) | run 15, `flow/clock_skew.tcl` |
-| Flops behind the regional gates | 75% or more, 4 to 8 gates | 91.8% of 8,083, 6 gates | run 15, `flow/clock_gate_share.tcl` |
-| Routed gate latency against the trunk plan (version 6) | within 150 ps | lookup -49, parse -42, insert -24, sd -80, offer -84, stats -46 ps | run 15, `flow/clock_trunk.tcl` |
-| Gate enable setup slack against the gate's own clock | no violation | +3.06 (sd) to +4.72 ns (stats) | run 15, `make gate-enables` on sign-off's extraction |
-| Outline | 3:2, die area 4,370,000 to 4,381,000 um2, aspect 1.49 to 1.51 | 2,562 x 1,708 um, 4,375,896 um2, aspect 1.50 | run 15, sign-off `goals` |
-| Utilization | 52% at RTL freeze | 52.7% (sign-off: cells and macros over the core) | run 15, sign-off |
-| Layers | Metal1 to Metal5 signals, TopMetal1 grid, no TopMetal2 | as planned | run 15, sign-off `routing`; `flow/check.tcl` in CI |
-| Static IR drop | at most 3% per rail | VDD 1.12 mV (0.09%), VSS 1.49 mV (0.12%) | run 15, sign-off |
-| DRC, LVS, antennas | clean | clean | run 15, sign-off |
-| Lookup rate | 31.25 per us or more | 31.25 | bench `workload`, run 15 sign-off and this commit |
-| Verdict latency | 14 cycles or less | 12 cycles | bench `workload`, run 15 sign-off and this commit |
-| Size | about 31,000 cells (ceiling 62,000) | 37,170 logic cells, 8,102 flops, STASH_DEPTH 4 | run 15, synthesis |
-| Power at the workload | none set | 69.06 mW (clock 24.84, macros 18.69) | run 15, sign-off |
-| Coverage, mutants | sign-off's bars | lines 99.3%, branches 98.4%; mutants 27 of 30, 16 of 20 in control logic | this commit (mutants 90% and 80% in run 15's sign-off) |
+| Clock | `clk_core` 8.0 ns (125 MHz), `clk_tb` 40.0 ns, `clk_scan` 40.0 ns | met in both modes | run 16, sign-off |
+| Setup, func (slow / typ / fast) | no violation | +0.122 / +1.589 / +2.217 ns, TNS 0 | run 16, sign-off |
+| Hold, func (slow / typ / fast) | no violation | +0.279 / +0.183 / +0.106 ns | run 16, sign-off |
+| Setup, shift (slow / typ / fast) | no violation | +18.357 / +18.901 / +19.223 ns | run 16, sign-off |
+| Hold, shift (slow / typ / fast) | no violation | +0.236 / +0.102 / +0.038 ns | run 16, sign-off |
+| Clock uncertainty | setup 0.24 ns, hold 50 ps | set in both modes | run 16, sign-off `clocks` |
+| Slew, load and fanout, SRAM pins included | no miss | none; worst SRAM input 0.535 ns against 0.595, worst SRAM output 10.8 fF against 64 | run 16, sign-off |
+| `clk_core` insertion delay, SRAM pins included | at most 3.0 ns | 2.667 ns (planned 2.70) | run 16, `flow/clock_insertion.tcl` |
+| `clk_core` register skew | at most 0.6 ns | 0.287 ns (0.966 ns with the SRAM pins, planned early) | run 16, `flow/clock_skew.tcl` |
+| Flops behind the regional gates | 75% or more, 4 to 8 gates | 91.8% of 8,083, 6 gates | run 16, `flow/clock_gate_share.tcl` |
+| Routed gate latency against the trunk plan (version 6) | within 150 ps | lookup -49, parse -42, insert -24, sd -80, offer -84, stats -46 ps | run 16, `flow/clock_trunk.tcl` |
+| Gate enable setup slack against the gate's own clock | no violation | +3.06 (sd) to +4.72 ns (stats) | run 16, `make gate-enables` on sign-off's extraction |
+| Outline | 3:2, die area 4,370,000 to 4,381,000 um2, aspect 1.49 to 1.51 | 2,562 x 1,708 um, 4,375,896 um2, aspect 1.50 | run 16, sign-off `goals` |
+| Utilization | 52% at RTL freeze | 52.7% (sign-off: cells and macros over the core) | run 16, sign-off |
+| Layers | Metal1 to Metal5 signals, TopMetal1 grid, no TopMetal2 | as planned | run 16, sign-off `routing`; `flow/check.tcl` in CI |
+| Static IR drop | at most 3% per rail | VDD 1.12 mV (0.09%), VSS 1.49 mV (0.12%), fed at 264 points a rail | run 16, sign-off |
+| DRC, LVS, antennas | clean | clean | run 16, sign-off |
+| Lookup rate | 31.25 per us or more | 31.25 | bench `workload`, run 16 sign-off |
+| Verdict latency | 14 cycles or less | 12 cycles | bench `workload`, run 16 sign-off |
+| Size | about 31,000 cells (ceiling 62,000) | 37,170 logic cells, 8,102 flops, STASH_DEPTH 4 | run 16, synthesis |
+| Power at the workload | none set | 69.06 mW (clock 24.84, macros 18.69) | run 16, sign-off |
+| Coverage, mutants | sign-off's bars | lines 99.3%, branches 98.4%; mutants 27 of 30, 16 of 20 in control logic | run 16, sign-off (mutants 90% and 80%) |
 
 ## Building and testing
 
@@ -123,7 +124,7 @@ Other targets:
 | `make estimate-gap` | the ten worst paths of the extraction timed again on the global-route estimate |
 | `make layer-rc-fit` | the layer values of `flow/layer_rc.tcl`, fitted to the extraction of a routed database |
 | `make model` | the Murphi models of the pinhole table (needs the Debian package `rumur`; not in CI) |
-| `tb/run_bench.sh [RUN...]` | the testbench runs on the RTL with Verilator |
+| `tb/run_bench.sh [RUN...]` | the testbench runs on the RTL with Verilator; `own_key_drop` is a case outside the default list that fails on the known PH_INSERT deviation |
 | `tests/scan/scan_shift.sh` | the scan shift simulation through all eight chains of the stitched netlist |
 | `tests/xcheck/xcheck.sh` | the four-state simulation in Icarus (no control output unknown after reset) |
 
@@ -136,5 +137,8 @@ with NumPy, `jq` and `bc`, and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`.
 
 ## Release
 
-No release has been made. Release 1.0 needs a sign-off run from a clean checkout of one commit and the
-sign-off command's release run on it, with the pending list empty.
+Release 1.0 is the commit tagged `v1.0`. Its build is that of run 16 (commit 32d0ee0, SIGNOFF PASS);
+the commits between 32d0ee0 and the tag change no input of any stage. The sign-off command's release
+run (`signoff run signoff/lochan_fw.toml --release`) is made on the tagged commit in run 16's clone,
+and its verdict is recorded in runs/16_clean_checkout.rst on main. The open items above stay open in
+release 1.0.

@@ -10,9 +10,9 @@ The behaviour at the ports is specified in the Lochan-FW interface
 specification, and the structure, floorplan and budgets in the Lochan-FW plan.
 
 The rules in these notes hold for the signed-off block. The measured figures
-are from run 15, the signed-off run on the frozen outline, and every table
-that holds them says so. Its stages up to detailed route ran at commit
-5fecc90 and the repair stage onward at fd5c075. Sign-off passed, with 29
+are from run 16, the signed-off run on the frozen outline, and every table
+that holds them says so. Run 16 is one ``make signoff`` from a clean checkout
+of commit 32d0ee0 with an empty build folder. Sign-off passed, with 29
 checks passed and five not applicable. The pin, clock, port and scan figures are written by
 ``make handoff`` from the routed database (see Hand-off views), and the power
 and IR figures come from the sign-off report.
@@ -31,7 +31,7 @@ Metal3, north and south pins on Metal2. In each group the pins are sorted by
 name, with bus bits in index order, and they run from south to north on the
 west edge and from west to east on the north and south edges.
 
-.. list-table:: Pins, run 15 (die coordinates, pin centres)
+.. list-table:: Pins, run 16 (die coordinates, pin centres)
    :header-rows: 1
    :widths: 22 9 10 8 31 20
 
@@ -125,7 +125,7 @@ clock pins are planned 0.80 ns before the registers that capture their read
 data. The chip sees the tree only through the block's latency, which the
 Liberty model carries.
 
-.. list-table:: Clock arrival from the clock pin, run 15
+.. list-table:: Clock arrival from the clock pin, run 16
    :header-rows: 1
    :widths: 52 24 24
 
@@ -171,7 +171,7 @@ The clock checks of the flow (``make clock-checks`` and
 ``make gate-enables``) read the routed block at the slow corner with
 extracted parasitics and the 5% derate.
 
-.. list-table:: Clock tree checks, run 15
+.. list-table:: Clock tree checks, run 16
    :header-rows: 1
    :widths: 52 24 24
 
@@ -207,7 +207,7 @@ each regional gate and SRAM clock pin, and the specification's limit is 150 ps
 between a gate's target and its routed latency. The table is written by
 ``flow/trunk_table.tcl`` into ``trunk_table.rst`` of the hand-off folder.
 
-.. list-table:: Trunk plan (sixth version) against run 15, slow corner,
+.. list-table:: Trunk plan (sixth version) against run 16, slow corner,
    extracted parasitics, late arrival with the 5% derate
    :header-rows: 1
 
@@ -312,7 +312,7 @@ the hand-off (``reports/ports_slow.txt`` and ``reports/ports_fast.txt``). Setup
 and hold are against the clock at the block's clock pin. Clock-to-output is
 taken at the 10 fF load of the constraints.
 
-.. list-table:: Port budgets and the timing model, run 15
+.. list-table:: Port budgets and the timing model, run 16
    :header-rows: 1
    :widths: 28 10 10 13 13 13 13
 
@@ -510,7 +510,7 @@ Power grid and power
      - block
      - Block grid and supply pins. VDD and VSS straps, vertical, 2.2 um wide,
        one strap of each net every 75.6 um over the whole core height. In
-       run 15 there are 33 of each, VSS from x = 43.84 to 2,463.04 um and
+       run 16 there are 33 of each, VSS from x = 43.84 to 2,463.04 um and
        VDD from x = 81.64 to 2,500.84 um.
    * - TopMetal2
      - chip
@@ -525,19 +525,16 @@ sign-off reads). A wider pitch of the chip's straps needs a new block
 analysis, because the Lochan-FW plan (section IR-drop estimate) puts the drop
 of a TopMetal1 strap fed only at its two ends at about 11 mV.
 
-The feed points read by run 15 were still those written on the trial
-outline. They lie at y = 100 to 1,500 um on the 31 western straps of each
-net (x up to 2,311.84 um for VSS and 2,349.64 um for VDD), 248 points per
-net. The two eastern straps of each net, over the SRAM column, were fed only
-through the grid below them. Fewer feed points can only raise the computed
-drop, so the figures below are on the safe side. The feed points must be
-written again from the frozen grid before the next IR analysis.
+Run 16 reads 264 feed points a rail, eight on each of the 33 straps, written
+from the frozen grid. Run 15 had read the 248 points of the trial outline,
+which left the two eastern straps of each rail unfed, and its worst drops
+were the same.
 
 The drops of block and chip add, so the specification's 3% per rail is shared
 between them. The block's part is small, and the rest is left to the chip's
 TopMetal2 and the package.
 
-.. list-table:: Power and IR drop, run 15
+.. list-table:: Power and IR drop, run 16
    :header-rows: 1
    :widths: 50 50
 
@@ -587,7 +584,7 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
        regional gate is forced on through its ``SCE`` pin. The internal resets
        follow the reset pins, which the tester holds high during the shift.
 
-.. list-table:: Scan chains, run 15 (``reports/scan_chains.txt``)
+.. list-table:: Scan chains, run 16 (``reports/scan_chains.txt``)
    :header-rows: 1
    :widths: 40 60
 

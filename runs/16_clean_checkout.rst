@@ -91,3 +91,20 @@ four-state simulation, the clock checks and the hand-off reports each failed on 
 
 Left open by run 16: the global route ends at -0.065 ns against its 0.30 ns margin, and the shift
 hold on the Gray count into its first synchronizer stage is +0.038 ns against the flow's 0.08 ns.
+
+Release run
+-----------
+
+The sign-off command's release run was made on commit a428d22, which changes no stage input against
+32d0ee0, in run 16's clone and build folder (608 s)::
+
+    SIGNOFF PASS lochan_fw: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check compared the run's figures with ``runs/signoff.csv`` (19 of 19 items passed). Its
+DRC left out the kit's extra rules, which the release bars skip for a design of over 10,000 cells;
+the sign-off of run 16 had run them clean. Commit a428d22 is release 1.0 (tag ``v1.0``).
+
+Before the release run, a dry run of ``make -n signoff`` in the same clone started the sign-off
+command, because make runs a recipe line that holds ``$(MAKE)`` even with ``-n``. It was stopped,
+but it had emptied the clone's ``build/signoff/lochan_fw``. The figures of run 16 above had been
+read from that folder's report before then.

@@ -54,8 +54,8 @@ Open:
 
 - The global-routed database misses its own margin: run 16's global route ended at -0.065 ns on the
   estimate (TNS -0.725), against the 0.30 ns margin it repairs to. The stash compare paths still
-  read 0.38 to 0.47 ns better on the estimate than extracted (runs/15_estimate_gap.txt, the same
-  database as run 16). The next run repairs those endpoints at global route to a margin that covers
+  read 0.38 to 0.47 ns better on the estimate than extracted (runs/15_estimate_gap.txt, on run
+  15's database, whose figures run 16 repeats; `make estimate-gap` was not run on run 16). The next run repairs those endpoints at global route to a margin that covers
   their measured gap.
 - Shift hold at the fast corner is +0.038 ns on the registered Gray count into the first synchronizer
   stage (run 16), a path that the flow's hold repairs, which run under the functional constraints, do
@@ -137,8 +137,16 @@ with NumPy, `jq` and `bc`, and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`.
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`. Its build is that of run 16 (commit 32d0ee0, SIGNOFF PASS);
-the commits between 32d0ee0 and the tag change no input of any stage. The sign-off command's release
-run (`signoff run signoff/lochan_fw.toml --release`) is made on the tagged commit in run 16's clone,
-and its verdict is recorded in runs/16_clean_checkout.rst on main. The open items above stay open in
-release 1.0.
+Release 1.0 is commit a428d22, tagged `v1.0`.
+
+- Its build is that of run 16: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+  commit 32d0ee0, SIGNOFF PASS with every own script passing. The commits from 32d0ee0 to a428d22
+  change the testbench (the hand-run case `own_key_drop`), the Murphi models, records and documents,
+  and no input of any stage, so make rebuilds nothing for them.
+- The sign-off command's release run, `signoff run signoff/lochan_fw.toml --release`, on a428d22 in
+  run 16's clone and build, ended in `SIGNOFF PASS lochan_fw: 30 passed; not applicable: frozen,
+  rebuilt, levels, faults` in 608 s, with the record compared (19 of 19 items) and the pending list
+  empty. Its DRC left out the kit's extra rules, which the release bars skip above 10,000 cells;
+  run 16's sign-off had run them clean (2,107 s).
+- The open items above stay open in release 1.0. The hand-off views are built by `make handoff` into
+  `build/lochan_fw/handoff/` and are not committed.

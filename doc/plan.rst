@@ -1764,8 +1764,8 @@ reading, are kept here until a test answers them:
   so no port sees it. The SD buffer enabled in idle cycles and the parse gate
   forced open change only power. The specification states no idle behaviour
   at the ports, and the sign-off bench may not reach inside the design, so no
-  bench check catches them. An idle rule and an RTL assertion for it are not
-  written. Four control mutants survive:
+  bench check catches them. An RTL assertion would not catch them either,
+  because the mutation check reads the RTL without its assertions. Four control mutants survive:
 
   * 95, the offer table's ready taken as 1 at the tap: both clears start at
     the same reset release and the pinhole clear (513 cycles) outlasts the

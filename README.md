@@ -31,8 +31,7 @@ the Murphi models, records and documents, and no input of any stage.
 
 Closed:
 
-- Specification, interface, design review table (DR-1 to DR-16 and R2-1 to R2-5), reference model,
-  Murphi models of the pinhole table.
+- Specification, interface, design review table (DR-1 to DR-16 and R2-1 to R2-5), reference model.
 - Full RTL at full size (ten SRAMs, 1,024 pinhole rows, 512 offer rows, 4 KB SD buffer, STASH_DEPTH 4),
   with the stash rule of the interface specification (Insertion and refresh, step 5) that the Murphi
   pipeline model showed missing: a live entry is kept when the stash holds an expired one, and an
@@ -55,15 +54,16 @@ Open:
 - The global-routed database misses its own margin: run 16's global route ended at -0.065 ns on the
   estimate (TNS -0.725), against the 0.30 ns margin it repairs to. The stash compare paths still
   read 0.38 to 0.47 ns better on the estimate than extracted (runs/15_estimate_gap.txt, on run
-  15's database, whose figures run 16 repeats; `make estimate-gap` was not run on run 16). The next run repairs those endpoints at global route to a margin that covers
-  their measured gap.
+  15's database, whose figures run 16 repeats; `make estimate-gap` was not run on run 16). The next
+  run repairs those endpoints at global route to a margin that covers their measured gap.
 - Shift hold at the fast corner is +0.038 ns on the registered Gray count into the first synchronizer
   stage (run 16), a path that the flow's hold repairs, which run under the functional constraints, do
   not see. It passes sign-off but is short of the flow's hold margin of 0.08 ns. The next run repairs
   its hold in the routed repair under the shift constraints.
 - Mutants: three of 30 and four of 20 in control logic survive, each with its reason in doc/plan.rst
-  (Test); two change only idle power, and the specification states no idle rule at the ports for a
-  bench check to catch them.
+  (Test). Two change only idle power (the SD buffer enable stuck at 1, the parse gate forced open).
+  They show at no port, the sign-off bench may not reach inside the design, and the mutation check
+  reads the RTL without its assertions, so no bench check can catch them.
 - The design is 37,170 logic cells against the plan's estimate of about 31,000 at the smallest stash
   depth.
 - When a request's own key is dropped at the chain bound, the controller counts PH_INSERT as well as

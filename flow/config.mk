@@ -49,6 +49,10 @@ export HOLD_MARGIN := 0.08
 # read 0.28 to 0.54 ns better than the extraction on run 14's worst paths even with fitted layer
 # values (flow/layer_rc.tcl).
 export GRT_SETUP_MARGIN := 0.30
+# The stash compare registers are repaired at global route to a margin of their own, which
+# covers their gap of up to 0.47 ns between estimate and extraction (run 15) and leaves the
+# routed repair its 0.05 ns (flow/grt.tcl).
+export GRT_STASH_MARGIN := 0.55
 
 # ROUTING
 # Global-route adjustments by layer. Metal2 carries most pin access and is kept emptier. Metal3

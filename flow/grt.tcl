@@ -38,6 +38,45 @@ puts [format "global route: setup %.3f ns at slow, hold %.3f ns at fast" $setup_
 # global route's vias. Setup is therefore repaired here to that margin, and the SRAM pins and
 # every other limit to 10% inside the library's figures.
 set_max_transition 1.0 [current_design]
+
+# STASH COMPARE MARGIN
+# The stash compares, from the lookup key to the stash hit and match registers, read 0.38 to
+# 0.47 ns better on run 15's estimate than on its extraction (runs/15_estimate_gap.txt), and
+# runs 15 and 16 left them at +0.43 to +0.57 ns here, short of their own gap plus the routed
+# repair's margin. The lookup key fans out to every stash compare in full bundles. Their
+# capture pins get the extra margin by a clock uncertainty on the pins, which replaces the
+# constraints' 0.24 ns for the paths that end there and for no other path, so that these
+# endpoints are repaired to GRT_STASH_MARGIN while all others stay at GRT_SETUP_MARGIN. The
+# step fails unless the worst slack into those registers moves by exactly that much, and the
+# uncertainty is taken off again before the reports.
+set constraint_uncertainty 0.24
+set stash_extra [expr {$::env(GRT_STASH_MARGIN) - $::env(GRT_SETUP_MARGIN)}]
+set stash_clocks {}
+set stash_data {}
+foreach pattern {u_ph_ctrl.stash_hit_q*_reg u_ph_ctrl.stash_match_q*_reg u_lookup.stash_hit_q_reg} {
+  set found [get_cells -quiet $pattern]
+  if {![llength $found]} {
+    error "no register matches $pattern for the stash compare margin"
+  }
+  lappend stash_clocks {*}[get_pins -of_objects $found -filter "name == CLK"]
+  lappend stash_data {*}[get_pins -of_objects $found -filter "name == D"]
+}
+proc stash_worst {pins} {
+  set ends [find_timing_paths -path_delay max -scenes slow -to $pins -endpoint_path_count 1 -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    error "no setup path into the stash compare registers"
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+set stash_plain [stash_worst $stash_data]
+set_clock_uncertainty -setup [expr {$constraint_uncertainty + $stash_extra}] $stash_clocks
+set stash_tight [stash_worst $stash_data]
+if {abs($stash_plain - $stash_tight - $stash_extra) > 0.001} {
+  error [format "stash compare margin: slack went from %.3f to %.3f ns, not by %.3f ns" $stash_plain $stash_tight $stash_extra]
+}
+puts [format "stash compares: %d registers, worst setup %.3f ns, repaired to %.2f ns" \
+  [llength $stash_clocks] $stash_plain $::env(GRT_STASH_MARGIN)]
+
 if {$setup_before < $::env(GRT_SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGIN)} {
   global_route -start_incremental -allow_congestion
   repair_design -slew_margin 10 -cap_margin 10
@@ -54,6 +93,11 @@ if {$setup_before < $::env(GRT_SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGI
   detailed_placement
   check_placement -verbose
 }
+
+# The stash compare registers go back to the constraints' uncertainty.
+unset_clock_uncertainty -setup $stash_clocks
+set stash_after [stash_worst $stash_data]
+puts [format "stash compares after repair: worst setup %.3f ns" $stash_after]
 
 # The route that detailed routing follows has no overflow.
 global_route -congestion_iterations 100 -congestion_report_file $reports/7_grt_congestion_final.rpt -verbose
@@ -72,6 +116,7 @@ foreach corner $corners {
   puts $summary "$corner hold_wns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]"
 }
 puts $summary "setup_tns [format %.3f [sta::total_negative_slack -max]]"
+puts $summary "slow stash_compare_setup [format %.3f [stash_worst $stash_data]]"
 close $summary
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/7_grt_paths_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/7_grt_paths_hold.txt

@@ -1,20 +1,31 @@
 # The functional constraints hold scan_en low, which leaves the scan paths untimed. They get
-# their hold repair with scan_en free. The scan enable itself is constant in both modes, and
-# paths between the two functional clocks are set aside, because in shift both trees carry
-# clk_scan and the lockup latch joins them. In shift the reset pins reach the flops' reset pins
-# straight through the reset multiplexers and are timed like any other port, so their removal
-# is repaired here too, with the same margin: run 14's sign-off read rst_tb_n at +0.087 ns of
-# removal slack at the fast corner in shift, which no repair had seen. The Gray count into the
-# first synchronizer stage, which joins the two trees in shift, is still set aside here.
+# their hold repair with scan_en free. The scan enable itself is constant in both modes. In shift
+# the reset pins reach the flops' reset pins straight through the reset multiplexers and are
+# timed like any other port, so their removal is repaired here too, with the same margin: run
+# 14's sign-off read rst_tb_n at +0.087 ns of removal slack at the fast corner in shift, which no
+# repair had seen.
+# In shift both trees carry clk_scan, so the registered Gray count and the running flag reach
+# their first synchronizer stage under a hold check that the functional constraints set aside.
+# Their exception is lifted here as well. Both functional clocks rise together every 40 ns, as
+# clk_scan does, so the functional hold check between them is the same-edge check of shift:
+# on run 16's routed database it read +0.008 ns at the fast corner for the path that sign-off
+# read at +0.038 ns in shift, which is 0.030 ns on the safe side. Runs 14 to 16 set the paths
+# between the two clocks aside, and that path, unrepaired, ended at +0.059 and +0.038 ns against
+# the 0.08 ns margin. A delay cell on the crossing leaves the synchronizer structure that
+# sign-off's crossings check asks for (tried on run 16's final database).
 proc repair_shift_hold {margin} {
   set reset_ports [get_ports {rst_core_n rst_tb_n}]
+  set sync_inputs [get_pins u_timebase.*stage1_q*/D]
+  if {![llength $sync_inputs]} {
+    error "no synchronizer first stage found for the shift hold repair"
+  }
   unset_case_analysis [get_ports scan_en]
   unset_path_exceptions -hold -from $reset_ports
+  unset_path_exceptions -hold -to $sync_inputs
   set_false_path -hold -from [get_ports scan_en]
-  set_false_path -hold -from [get_clocks clk_tb] -to [get_clocks clk_core]
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tb]
   repair_timing -hold -hold_margin $margin
   set_false_path -hold -from $reset_ports
+  set_false_path -hold -to $sync_inputs
   set_case_analysis 0 [get_ports scan_en]
 }
 

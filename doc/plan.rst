@@ -881,6 +881,22 @@ margin of 0.30 ns. The clock nets read 0.2 to 0.3 ns late with these values;
 the tree stage keeps the platform's values, on which the trunk model's
 allowances were measured.
 
+On run 15's databases (``make estimate-gap``) the gap changed sign by path
+class. The stash compares, from the lookup key to the stash hit and match
+registers, read 0.38 to 0.47 ns better on the estimate than extracted: the
+lookup key fans out to every stash compare in full bundles. The offer's deep
+compare paths into ``u_offer.hand_q`` read 0.21 to 0.26 ns worse on the
+estimate. Runs 15 and 16 left the stash compares at +0.43 to +0.57 ns at global
+route, short of their gap plus the routed repair's 0.05 ns, and the global-route
+database ended at -0.065 ns on the offer paths. From run 17 on, the stash
+compare registers are repaired at global route to a margin of their own,
+``GRT_STASH_MARGIN`` = 0.55 ns, by a clock uncertainty on their capture pins
+that applies to the paths that end there and to no other path. The step
+checks that their worst slack moves by exactly the extra 0.25 ns, and fails
+otherwise (seen to fail with a wrong base uncertainty). The uncertainty is
+taken off before the stage's reports, which list the stash compares' worst
+setup on its own line.
+
 The repair rounds may not resize a register, and they judge the nets that they
 change on a wire-load model, so a register output on a long routed net can
 stay slow or over its load limit: run 13's sign-off found one register output
@@ -964,10 +980,17 @@ pins reach the flops in shift (run 14's sign-off read ``rst_tb_n`` at
 +0.087 ns of removal slack at the fast corner in shift, unrepaired). The
 tightest shift hold of run 14, +0.059 ns at the fast corner, is another path:
 the registered Gray count into the first synchronizer stage, which in shift
-joins the ``clk_tb`` and ``clk_core`` trees under one clock. The flow repairs
-hold under the functional constraints only, where that path has no hold
-check, so it gets no margin from the repairs; the tree stage brings the
-``clk_tb`` tree to the register target, which keeps it positive.
+joins the ``clk_tb`` and ``clk_core`` trees under one clock. Up to run 16 the
+flow repaired hold under the functional constraints only, where that path has
+no hold check, and it ended at +0.038 ns at the fast corner in run 16's
+sign-off, against the flow's 0.08 ns margin. From run 17 on, the shift part of
+every hold repair also lifts the functional hold exception on the first
+synchronizer stages. Both functional clocks rise together every 40 ns, as
+``clk_scan`` does, so the functional hold check between them is the same-edge
+check of shift; on run 16's routed database it read +0.008 ns for the path that
+sign-off read at +0.038 ns, 0.030 ns on the safe side. A delay cell on the
+crossing keeps the structure that sign-off's crossings check asks for: a copy
+of run 16's final database with one on a Gray bit passed that check.
 
 Every port that switches has a buffer of its own: a port whose net meets
 anything but one buffer, one delay cell or one register's ``D`` or ``Q`` gets

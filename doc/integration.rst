@@ -10,9 +10,9 @@ The behaviour at the ports is specified in the Lochan-FW interface
 specification, and the structure, floorplan and budgets in the Lochan-FW plan.
 
 The rules in these notes hold for the signed-off block. The measured figures
-are from run 16, the signed-off run on the frozen outline, and every table
-that holds them says so. Run 16 is one ``make signoff`` from a clean checkout
-of commit 32d0ee0 with an empty build folder. Sign-off passed, with 29
+are from run 17, the latest signed-off run on the frozen outline, and every
+table that holds them says so. Run 17 is one ``make signoff`` from a clean
+checkout of commit 381508a with an empty build folder. Sign-off passed, with 29
 checks passed and five not applicable. The pin, clock, port and scan figures are written by
 ``make handoff`` from the routed database (see Hand-off views), and the power
 and IR figures come from the sign-off report.
@@ -31,7 +31,7 @@ Metal3, north and south pins on Metal2. In each group the pins are sorted by
 name, with bus bits in index order, and they run from south to north on the
 west edge and from west to east on the north and south edges.
 
-.. list-table:: Pins, run 16 (die coordinates, pin centres)
+.. list-table:: Pins, run 17 (die coordinates, pin centres)
    :header-rows: 1
    :widths: 22 9 10 8 31 20
 
@@ -125,7 +125,7 @@ clock pins are planned 0.80 ns before the registers that capture their read
 data. The chip sees the tree only through the block's latency, which the
 Liberty model carries.
 
-.. list-table:: Clock arrival from the clock pin, run 16
+.. list-table:: Clock arrival from the clock pin, run 17
    :header-rows: 1
    :widths: 52 24 24
 
@@ -134,44 +134,44 @@ Liberty model carries.
      - Fast (ns)
    * - Mean over the ``clk_core`` registers, midway between early and late
        (the reference of the port budgets)
-     - 2.393
-     - 1.061
+     - 2.402
+     - 1.059
    * - Mean over the ``clk_tb`` registers, as above
      - 2.375
      - 1.015
    * - Registers at the tap inputs and ``tap_tready``, late
-     - 2.500 to 2.608
-     - 1.115 to 1.144
+     - 2.545 to 2.621
+     - 1.109 to 1.166
    * - Registers at the verdict ports, late
-     - 2.455 to 2.602
-     - 1.076 to 1.136
+     - 2.420 to 2.580
+     - 1.056 to 1.121
    * - Registers at the report ports, late
-     - 2.514 to 2.560
-     - 1.122 to 1.133
+     - 2.550 to 2.611
+     - 1.123 to 1.163
    * - Registers at ``tb_seconds``, late
-     - 2.508 to 2.515
-     - 1.073 to 1.078
+     - 2.507 to 2.515
+     - 1.072 to 1.078
    * - SRAM clock pins, late
-     - 1.701 to 1.833
+     - 1.705 to 1.798
      - not measured
    * - Every ``clk_core`` register, late (insertion limit 3.0 ns at slow)
-     - 2.380 to 2.667
+     - 2.359 to 2.741
      - not measured
    * - Model clock tree path of ``clk_core``, minimum and maximum
-     - 1.539, 2.513
-     - 0.708, 1.151
+     - 1.552, 2.551
+     - 0.699, 1.163
 
 Late arrivals include the 5% derate of the constraints. The figures come from
 the trunk table below and from the port reports of the hand-off
 (``reports/ports_slow.txt`` and ``reports/ports_fast.txt``). Sign-off takes
-its own mean over the same registers and reads 2.394 ns for ``clk_core`` at
+its own mean over the same registers and reads 2.403 ns for ``clk_core`` at
 the slow corner, about 1 ps above the port report.
 
 The clock checks of the flow (``make clock-checks`` and
 ``make gate-enables``) read the routed block at the slow corner with
 extracted parasitics and the 5% derate.
 
-.. list-table:: Clock tree checks, run 16
+.. list-table:: Clock tree checks, run 17
    :header-rows: 1
    :widths: 52 24 24
 
@@ -179,27 +179,27 @@ extracted parasitics and the 5% derate.
      - Result
      - Limit
    * - Insertion delay, worst ``clk_core`` sink with the SRAM clock pins
-     - 2.667 ns
+     - 2.741 ns
      - 3.0 ns
    * - Skew over the 8,083 ``clk_core`` registers
-     - 0.287 ns
+     - 0.381 ns
      - 0.6 ns
    * - ``clk_core`` flops behind the six regional gates
      - 91.8%
      - at least 75%
    * - Regional gate latency against the trunk plan, worst
-     - 84 ps early (``u_gate_offer``)
+     - 96 ps late (``u_gate_offer``)
      - 150 ps
    * - Setup slack of the gate enables, worst
-     - +3.059 ns (``u_gate_sd``)
+     - +3.133 ns (``u_gate_sd``)
      - reported only
    * - Port register skew from the mean, ``clk_core`` in ``func``, worst
        corner (sign-off)
-     - 0.086 ns (slow)
+     - 0.137 ns (slow)
      - 0.5 ns
    * - Port register skew from the mean, every clock, mode and corner
        (sign-off)
-     - 0.124 ns (``shift``, slow)
+     - 0.169 ns (``shift``, slow)
      - 1.2 ns
 
 The trunk plan (``flow/trunk_plan.tcl``) gives a target at the slow corner for
@@ -207,7 +207,7 @@ each regional gate and SRAM clock pin, and the specification's limit is 150 ps
 between a gate's target and its routed latency. The table is written by
 ``flow/trunk_table.tcl`` into ``trunk_table.rst`` of the hand-off folder.
 
-.. list-table:: Trunk plan (sixth version) against run 16, slow corner,
+.. list-table:: Trunk plan (sixth version) against run 17, slow corner,
    extracted parasitics, late arrival with the 5% derate
    :header-rows: 1
 
@@ -217,72 +217,72 @@ between a gate's target and its routed latency. The table is written by
      - Difference (ns)
    * - ``u_gate_lookup``
      - 0.65
-     - 0.601
-     - -0.049
+     - 0.575
+     - -0.075
    * - ``u_gate_parse``
      - 0.72
-     - 0.678
-     - -0.042
+     - 0.646
+     - -0.074
    * - ``u_gate_insert``
      - 0.67
-     - 0.646
-     - -0.024
+     - 0.616
+     - -0.054
    * - ``u_gate_sd``
      - 0.99
-     - 0.910
-     - -0.080
+     - 1.030
+     - +0.040
    * - ``u_gate_offer``
      - 0.81
-     - 0.726
-     - -0.084
+     - 0.906
+     - +0.096
    * - ``u_gate_stats``
      - 0.72
-     - 0.674
-     - -0.046
+     - 0.643
+     - -0.077
    * - ``u_ph_way0.u_sram.u_macro_low/A_CLK``
+     - 1.75
+     - 1.727
+     - -0.023
+   * - ``u_ph_way0.u_sram.u_macro_high/A_CLK``
+     - 1.75
+     - 1.791
+     - +0.041
+   * - ``u_ph_way1.u_sram.u_macro_low/A_CLK``
+     - 1.75
+     - 1.729
+     - -0.021
+   * - ``u_ph_way1.u_sram.u_macro_high/A_CLK``
+     - 1.75
+     - 1.798
+     - +0.048
+   * - ``u_offer.g_way[0].u_way.u_memory.u_macro_low/A_CLK``
+     - 1.75
+     - 1.716
+     - -0.034
+   * - ``u_offer.g_way[0].u_way.u_memory.u_macro_high/A_CLK``
+     - 1.75
+     - 1.772
+     - +0.022
+   * - ``u_offer.g_way[1].u_way.u_memory.u_macro_low/A_CLK``
+     - 1.75
+     - 1.705
+     - -0.045
+   * - ``u_offer.g_way[1].u_way.u_memory.u_macro_high/A_CLK``
      - 1.75
      - 1.763
      - +0.013
-   * - ``u_ph_way0.u_sram.u_macro_high/A_CLK``
+   * - ``u_sd.u_buffer.u_macro_low/A_CLK``
      - 1.75
-     - 1.741
-     - -0.009
-   * - ``u_ph_way1.u_sram.u_macro_low/A_CLK``
-     - 1.75
-     - 1.760
-     - +0.010
-   * - ``u_ph_way1.u_sram.u_macro_high/A_CLK``
-     - 1.75
-     - 1.738
-     - -0.012
-   * - ``u_offer.g_way[0].u_way.u_memory.u_macro_low/A_CLK``
+     - 1.770
+     - +0.020
+   * - ``u_sd.u_buffer.u_macro_high/A_CLK``
      - 1.75
      - 1.767
      - +0.017
-   * - ``u_offer.g_way[0].u_way.u_memory.u_macro_high/A_CLK``
-     - 1.75
-     - 1.833
-     - +0.083
-   * - ``u_offer.g_way[1].u_way.u_memory.u_macro_low/A_CLK``
-     - 1.75
-     - 1.758
-     - +0.008
-   * - ``u_offer.g_way[1].u_way.u_memory.u_macro_high/A_CLK``
-     - 1.75
-     - 1.825
-     - +0.075
-   * - ``u_sd.u_buffer.u_macro_low/A_CLK``
-     - 1.75
-     - 1.707
-     - -0.043
-   * - ``u_sd.u_buffer.u_macro_high/A_CLK``
-     - 1.75
-     - 1.701
-     - -0.049
    * - Registers, mean of 8083
      - 2.55
-     - 2.546 (2.380 to 2.667)
-     - -0.004
+     - 2.555 (2.359 to 2.741)
+     - +0.005
 
 Port timing
 ===========
@@ -312,7 +312,7 @@ the hand-off (``reports/ports_slow.txt`` and ``reports/ports_fast.txt``). Setup
 and hold are against the clock at the block's clock pin. Clock-to-output is
 taken at the 10 fF load of the constraints.
 
-.. list-table:: Port budgets and the timing model, run 16
+.. list-table:: Port budgets and the timing model, run 17
    :header-rows: 1
    :widths: 28 10 10 13 13 13 13
 
@@ -326,71 +326,71 @@ taken at the 10 fF load of the constraints.
    * - ``tap_*`` inputs
      - clk_core
      - 3.2
-     - setup -0.896
-     - setup -0.495
-     - 1.603
-     - 0.724
+     - setup -0.966
+     - setup -0.519
+     - 1.626
+     - 0.739
    * - ``tap_tready``
      - clk_core
      - 3.2
-     - 3.346
-     - 1.425
+     - 3.413
+     - 1.452
      -
      -
    * - ``verdict_ready``
      - clk_core
      - 3.6
-     - setup 0.540
-     - setup 0.120
-     - 1.538
-     - 0.727
+     - setup 0.576
+     - setup 0.138
+     - 1.515
+     - 0.713
    * - ``verdict_*`` outputs
      - clk_core
      - 3.6
-     - 3.343
-     - 1.405
+     - 3.316
+     - 1.389
      -
      -
    * - ``report_tready``
      - clk_core
      - 4.4
-     - setup 0.238
-     - setup -0.012
-     - 1.235
-     - 0.572
+     - setup 0.152
+     - setup -0.045
+     - 1.229
+     - 0.566
    * - ``report_*`` outputs
      - clk_core
      - 4.4
-     - 3.045
-     - 1.338
+     - 3.095
+     - 1.358
      -
      -
    * - ``tb_seconds``
      - clk_tb
      - 16.0
-     - setup -1.271
-     - setup -0.578
-     - 1.542
+     - setup -1.268
+     - setup -0.577
+     - 1.543
      - 0.671
    * - ``rst_core_n``, ``rst_tb_n``
      - own clock
      - 4.0
-     - setup -0.763
-     - setup -0.340
+     - setup -0.758
+     - setup -0.339
      - none
      - none
    * - ``scan_in`` in ``func``
      - clk_core, clk_tb for ``scan_in[0]``
      - 4.0
-     - setup -0.464
-     - setup -0.322
-     - 1.514
-     - 0.662
+     - setup -0.380
+     - setup -0.275
+     - 1.512
+     - 0.661
    * - ``scan_out`` in ``func``
      - clk_core
      - 4.0
-     - 4.023
-     - 1.740
+     - 4.119
+     - 1.753
      -
      -
 
@@ -510,7 +510,7 @@ Power grid and power
      - block
      - Block grid and supply pins. VDD and VSS straps, vertical, 2.2 um wide,
        one strap of each net every 75.6 um over the whole core height. In
-       run 16 there are 33 of each, VSS from x = 43.84 to 2,463.04 um and
+       run 17 there are 33 of each, VSS from x = 43.84 to 2,463.04 um and
        VDD from x = 81.64 to 2,500.84 um.
    * - TopMetal2
      - chip
@@ -525,7 +525,7 @@ sign-off reads). A wider pitch of the chip's straps needs a new block
 analysis, because the Lochan-FW plan (section IR-drop estimate) puts the drop
 of a TopMetal1 strap fed only at its two ends at about 11 mV.
 
-Run 16 reads 264 feed points a rail, eight on each of the 33 straps, written
+Runs 16 and 17 read 264 feed points a rail, eight on each of the 33 straps, written
 from the frozen grid. Run 15 had read the 248 points of the trial outline,
 which left the two eastern straps of each rail unfed, and its worst drops
 were the same.
@@ -534,7 +534,7 @@ The drops of block and chip add, so the specification's 3% per rail is shared
 between them. The block's part is small, and the rest is left to the chip's
 TopMetal2 and the package.
 
-.. list-table:: Power and IR drop, run 16
+.. list-table:: Power and IR drop, run 17
    :header-rows: 1
    :widths: 50 50
 
@@ -542,13 +542,13 @@ TopMetal2 and the package.
      - Value
    * - Power at the workload (final netlist, extracted parasitics, testbench
        workload at 125 MHz, typical corner)
-     - 69.06 mW
+     - 69.08 mW
    * - Clock network, part of the above
-     - 24.84 mW
+     - 24.87 mW
    * - SRAM macros, part of the above
      - 18.69 mW
    * - Static IR drop, VDD
-     - 1.12 mV (0.093% of 1.20 V)
+     - 1.08 mV (0.090% of 1.20 V)
    * - Static IR drop, VSS
      - 1.49 mV (0.124%)
    * - Share of the 3% limit used by the block (36 mV at 1.20 V)
@@ -584,7 +584,7 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
        regional gate is forced on through its ``SCE`` pin. The internal resets
        follow the reset pins, which the tester holds high during the shift.
 
-.. list-table:: Scan chains, run 16 (``reports/scan_chains.txt``)
+.. list-table:: Scan chains, run 17 (``reports/scan_chains.txt``)
    :header-rows: 1
    :widths: 40 60
 

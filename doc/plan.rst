@@ -895,7 +895,11 @@ that applies to the paths that end there and to no other path. The step
 checks that their worst slack moves by exactly the extra 0.25 ns, and fails
 otherwise (seen to fail with a wrong base uncertainty). The uncertainty is
 taken off before the stage's reports, which list the stash compares' worst
-setup on its own line.
+setup on its own line. In run 17 the stash compares ended global route at
++0.479 ns and the worst of them read +0.547 ns on the estimate against
++0.142 ns extracted (``runs/17_estimate_gap.txt``), and the detailed route's
+extraction met setup before any routed repair. The offer paths still read
+-0.064 ns on the estimate, which is listed as open.
 
 The repair rounds may not resize a register, and they judge the nets that they
 change on a wire-load model, so a register output on a long routed net can
@@ -990,7 +994,10 @@ synchronizer stages. Both functional clocks rise together every 40 ns, as
 check of shift; on run 16's routed database it read +0.008 ns for the path that
 sign-off read at +0.038 ns, 0.030 ns on the safe side. A delay cell on the
 crossing keeps the structure that sign-off's crossings check asks for: a copy
-of run 16's final database with one on a Gray bit passed that check.
+of run 16's final database with one on a Gray bit passed that check. In run
+17 the tree stage's shift hold repair put 17 buffers on these crossings, the
+crossings check passed, and sign-off read +0.300 ns for them at the fast corner
+in shift.
 
 Every port that switches has a buffer of its own: a port whose net meets
 anything but one buffer, one delay cell or one register's ``D`` or ``Q`` gets

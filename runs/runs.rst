@@ -229,3 +229,14 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - clean (2,107 s); 0 open nets, 0 router markers
      - 52.7% (sign-off)
      - ``16_clean_checkout.rst``
+   * - 17
+     - as trial 30
+     - make signoff from a clean clone of 381508a with an empty build folder, nothing resumed; stash compares repaired to 0.55 ns at global route, shift hold of the Gray count repaired; SIGNOFF PASS
+     - 37,247 (sign-off's count)
+     - +0.296 (sign-off); +0.142 own extraction before repair; -0.064 at global route
+     - 0 (sign-off)
+     - all hold checks pass (sign-off), worst +0.117 (func and shift, fast)
+     - 0
+     - clean (2,051 s); 0 router markers
+     - 52.7% (sign-off)
+     - ``17_clean_checkout.rst``

@@ -124,6 +124,7 @@ Other targets:
 | `make signoff` | everything from a clean checkout to GDS and the views, then the full sign-off run, the own clock checks, the scan flush, the four-state simulation, the gate enable report and the hand-off |
 | `make handoff` | the hand-off views into `build/lochan_fw/handoff/` (GDS, LEF, Liberty and SPEF per corner, netlist, SDC, trunk table, port and pin reports); `make handoff-bad` shows each report script failing on a bad input |
 | `make estimate-gap` | the ten worst paths of the extraction timed again on the global-route estimate |
+| `make hold-gap` | every endpoint within 0.40 ns of hold at the fast corner on the extraction and on the global-route estimate, with the loss by endpoint class |
 | `make layer-rc-fit` | the layer values of `flow/layer_rc.tcl`, fitted to the extraction of a routed database |
 | `make model` | the Murphi models of the pinhole table (needs the Debian package `rumur`; not in CI) |
 | `tb/run_bench.sh [RUN...]` | the testbench runs on the RTL with Verilator; `own_key_drop` is a case outside the default list that fails on the known PH_INSERT deviation |

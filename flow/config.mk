@@ -53,6 +53,12 @@ export GRT_SETUP_MARGIN := 0.30
 # covers their gap of up to 0.47 ns between estimate and extraction (run 15) and leaves the
 # routed repair its 0.05 ns (flow/grt.tcl).
 export GRT_STASH_MARGIN := 0.55
+# Hold at global route: every endpoint to GRT_HOLD_MARGIN, which covers the largest loss of
+# 0.120 ns from estimate to extraction outside the scan inputs, and the scan chains' first
+# registers to GRT_SCAN_HOLD_MARGIN, which covers their loss of up to 0.247 ns (run 17,
+# runs/17_hold_gap.txt; flow/grt.tcl).
+export GRT_HOLD_MARGIN := 0.14
+export GRT_SCAN_HOLD_MARGIN := 0.30
 
 # ROUTING
 # Global-route adjustments by layer. Metal2 carries most pin access and is kept emptier. Metal3

@@ -77,18 +77,77 @@ if {abs($stash_plain - $stash_tight - $stash_extra) > 0.001} {
 puts [format "stash compares: %d registers, worst setup %.3f ns, repaired to %.2f ns" \
   [llength $stash_clocks] $stash_plain $::env(GRT_STASH_MARGIN)]
 
-if {$setup_before < $::env(GRT_SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGIN)} {
+# HOLD MARGINS
+# Run 17's fast corner read hold up to 0.247 ns worse on the extraction of its detailed route
+# than on this estimate, over the 15,911 endpoints within 0.40 ns on both (runs/17_hold_gap.txt,
+# make hold-gap). The scan chains' first registers lost 0.135 to 0.247 ns: a scan input meets its
+# first register's scan data pin over a long wire, which the estimate read at 0.217 ns and the
+# extraction at 0.097 ns for scan_in[6] (the port's buffer comes only in the routed repair).
+# Every other class lost at most 0.120 ns: chain links 0.120, register data pins 0.112, SRAM
+# pins 0.099, other input ports 0.076. Run 17 repaired them all here to 0.08 ns, and its
+# extraction read -0.069 ns. Hold is now repaired here to GRT_HOLD_MARGIN, which covers the
+# 0.120 ns, and into the chains' first registers to GRT_SCAN_HOLD_MARGIN, which covers the
+# 0.247 ns. The second is a hold uncertainty on those registers' clock pins, which replaces the
+# constraints' 0.05 ns for the paths that end there; the step fails unless their worst hold
+# slack moves by exactly the difference, and the uncertainty is taken off before the reports.
+set constraint_hold_uncertainty 0.05
+set scan_hold_extra [expr {$::env(GRT_SCAN_HOLD_MARGIN) - $::env(GRT_HOLD_MARGIN)}]
+set scan_head_data {}
+foreach path_end [find_timing_paths -path_delay min -scenes fast -from [get_ports scan_in*] -group_path_count 100 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  if {[get_property $pin lib_pin_name] eq "SCD"} {
+    lappend scan_head_data $pin
+  }
+}
+set scan_head_clocks {}
+foreach pin $scan_head_data {
+  lappend scan_head_clocks [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+}
+if {[llength $scan_head_data] != [llength [get_ports scan_in*]]} {
+  error "[llength $scan_head_data] scan data pins behind [llength [get_ports scan_in*]] scan inputs"
+}
+proc scan_head_hold {pins} {
+  set ends [find_timing_paths -path_delay min -scenes fast -to $pins -endpoint_path_count 1 -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    error "no hold path into the scan chains' first registers"
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+set scan_plain [scan_head_hold $scan_head_data]
+set_clock_uncertainty -hold [expr {$constraint_hold_uncertainty + $scan_hold_extra}] $scan_head_clocks
+set scan_tight [scan_head_hold $scan_head_data]
+if {abs($scan_plain - $scan_tight - $scan_hold_extra) > 0.001} {
+  error [format "scan head hold margin: slack went from %.3f to %.3f ns, not by %.3f ns" $scan_plain $scan_tight $scan_hold_extra]
+}
+puts [format "scan chains' first registers: %d, worst hold %.3f ns, repaired to %.2f ns" \
+  [llength $scan_head_data] $scan_plain $::env(GRT_SCAN_HOLD_MARGIN)]
+
+if {$setup_before < $::env(GRT_SETUP_MARGIN) || $hold_before < $::env(GRT_HOLD_MARGIN) || $scan_tight < $::env(GRT_HOLD_MARGIN)} {
   global_route -start_incremental -allow_congestion
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
-  repair_hold $::env(HOLD_MARGIN)
+  repair_hold $::env(GRT_HOLD_MARGIN)
   # Without -allow_congestion here the incremental route ended in GRT-0116 (runs 7 and 8).
   global_route -end_incremental -allow_congestion
-  # Outside the incremental route, which remove_buffers would stop with GRT-0703; the whole
-  # design is routed again below.
+  puts [format "after the first repair: setup %.3f ns at slow, hold %.3f ns at fast" \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+  # Chains of rebuffer cells are taken out outside the incremental route, which remove_buffers
+  # would stop with GRT-0703. The second repair may buffer again, in an incremental route of its
+  # own. Up to run 17 it could only resize and swap pins: run 17's first repair left the offer's
+  # deep compares into u_offer.hand_q at -0.072 ns with chains of 11 and 8 rebuffer cells on
+  # them, taking the chains out cost 0.425 ns, and the second repair won back only part of it
+  # (-0.064 ns at the end of the stage). Allowed to buffer, the second repair on run 17's tree
+  # ended at +0.125 ns, and the stage at +0.039 ns. The whole design is routed again below.
   if {[llength [remove_buffer_chains 3]]} {
-    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffering
-    repair_hold $::env(HOLD_MARGIN)
+    puts [format "after the chains were taken out: setup %.3f ns at slow" \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
+    global_route -start_incremental -allow_congestion
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
+    repair_hold $::env(GRT_HOLD_MARGIN)
+    global_route -end_incremental -allow_congestion
+    puts [format "after the second repair: setup %.3f ns at slow" \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
   }
   detailed_placement
   check_placement -verbose
@@ -96,6 +155,9 @@ if {$setup_before < $::env(GRT_SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGI
 
 # The stash compare registers go back to the constraints' uncertainty.
 unset_clock_uncertainty -setup $stash_clocks
+# The scan chains' first registers too.
+unset_clock_uncertainty -hold $scan_head_clocks
+puts [format "scan chains' first registers after repair: worst hold %.3f ns" [scan_head_hold $scan_head_data]]
 set stash_after [stash_worst $stash_data]
 puts [format "stash compares after repair: worst setup %.3f ns" $stash_after]
 
@@ -117,6 +179,7 @@ foreach corner $corners {
 }
 puts $summary "setup_tns [format %.3f [sta::total_negative_slack -max]]"
 puts $summary "slow stash_compare_setup [format %.3f [stash_worst $stash_data]]"
+puts $summary "fast scan_head_hold [format %.3f [scan_head_hold $scan_head_data]]"
 close $summary
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/7_grt_paths_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/7_grt_paths_hold.txt

@@ -17,6 +17,16 @@ checks passed and five not applicable. The pin, clock, port and scan figures are
 ``make handoff`` from the routed database (see Hand-off views), and the power
 and IR figures come from the sign-off report.
 
+Run 18 (commit 17d6a2d) is the later signed-off run and the build of the
+current README figures. It changes only the global-route stage and the stages
+after it, so its pins and scan chains come from the same placement and
+stitching as run 17's. Its clock, port timing, power and IR figures differ
+from run 17's (insertion delay 2.692 against 2.741 ns, register skew 0.300
+against 0.381 ns, power 69.09 against 69.08 mW, VDD drop 1.11 against
+1.08 mV); its sign-off and clock figures are in the run record
+(``runs/18_clean_checkout.rst``). The tables below were not regenerated from
+run 18's hand-off views and still show run 17.
+
 Outline and pins
 ================
 

@@ -899,7 +899,46 @@ setup on its own line. In run 17 the stash compares ended global route at
 +0.479 ns and the worst of them read +0.547 ns on the estimate against
 +0.142 ns extracted (``runs/17_estimate_gap.txt``), and the detailed route's
 extraction met setup before any routed repair. The offer paths still read
--0.064 ns on the estimate, which is listed as open.
+-0.064 ns on the estimate in run 17.
+
+The offer paths' miss came from the order of the stage's two repairs. The
+first repair left them at -0.072 ns with chains of 11 and 8 rebuffer cells on
+them; taking those chains out cost 0.425 ns, and up to run 17 the second repair
+could only resize and swap pins (``-skip_buffering``), which won back only part
+of it. From run 18 on, the second repair runs in an incremental global route of
+its own and may buffer again. On run 17's tree (the same code at 7 threads) the
+first repair ended at -0.072 ns, the chain removal at -0.497 ns, the second
+repair at +0.125 ns and the stage at +0.039 ns, TNS 0.
+
+Hold did not carry over either: run 17 read +0.083 ns at global route and
+-0.069 ns on the first extraction. ``make hold-gap`` times hold at the fast
+corner endpoint by endpoint on both databases (``runs/17_hold_gap.txt``, 15,911
+endpoints within 0.40 ns on both). The scan chains' first registers lost 0.135
+to 0.247 ns: a scan input meets its first register's scan data pin over a long
+wire, whose delay the estimate overstates, and the port buffer comes only in the
+routed repair. Every other class lost at most 0.120 ns (chain links 0.120,
+register pins 0.112, SRAM pins 0.099, other input ports 0.076). From run 18 on,
+global route repairs hold to ``GRT_HOLD_MARGIN`` = 0.14 ns and the chains' first
+registers to ``GRT_SCAN_HOLD_MARGIN`` = 0.30 ns, the second by a hold
+uncertainty on their clock pins that is checked to move their worst hold by
+exactly the extra 0.16 ns (seen to fail with a wrong base uncertainty) and is
+taken off before the reports, which list the chains' first registers on a line
+of their own. On run 17's tree the stage ended at +0.132 ns of hold, and
++0.494 ns on the stash compares.
+
+Run 18, from a clean checkout with this flow, gave the same figures at the end
+of global route (setup +0.039 ns, TNS 0; hold +0.132 ns; scan chains' first
+registers +0.338 ns; no overflow), and the extraction of its detailed route met
+both before any routed repair: setup +0.051 ns (TNS 0) and hold +0.062 ns at the
+fast corner (``runs/18_estimate_gap.txt``, ``runs/18_hold_gap.txt``). The
+largest hold loss was 0.131 ns, on a chain link, and 0.050 ns on the chains'
+first registers. The stash compares lost up to 0.521 ns from estimate to
+extraction, so their margin of 0.55 ns covered them by 0.03 ns only. The routed
+repair changed 67, 5 and 0 cells in its three rounds (54 of the first round's
+being trunk pads against the plan) and the routed ECO none. The cost is time:
+the stage took 5,478 s against run 17's 2,522 s. Its log does not time the
+steps, so how that splits between the hold repair to 0.14 ns (336 buffers)
+and the second setup repair is not known.
 
 The repair rounds may not resize a register, and they judge the nets that they
 change on a wire-load model, so a register output on a long routed net can

@@ -240,3 +240,14 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - clean (2,051 s); 0 router markers
      - 52.7% (sign-off)
      - ``17_clean_checkout.rst``
+   * - 18
+     - as trial 30
+     - make signoff from a clean clone of 17d6a2d with an empty build folder, nothing resumed; hold repaired to 0.14 ns at global route (0.30 ns into the scan chains' first registers), second setup repair there may buffer; SIGNOFF PASS
+     - 37,247 (sign-off's count)
+     - +0.222 (sign-off); +0.051 own extraction before repair; +0.039 at global route
+     - 0 (sign-off; 0 at global route)
+     - all hold checks pass (sign-off), worst +0.109 (func and shift, fast); +0.062 own extraction before repair; +0.132 at global route
+     - 0
+     - clean (3,278 s); 0 router markers
+     - 52.8% (sign-off)
+     - ``18_clean_checkout.rst``

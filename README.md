@@ -7,7 +7,7 @@ frame order, and opens pinholes for the flows that SOME/IP-SD subscribes set up.
 1,024 pinholes and 512 offers, and a 4 KB SD message buffer), six regional clock gates on a planned clock
 trunk, and eight scan chains, on a die of 2,562 x 1,708 um.
 
-![Routed block, run 17](runs/routed_run17.png)
+![Routed block, run 18](runs/routed_run18.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports and behaviour) and
 [doc/plan.rst](doc/plan.rst) (architecture, floorplan, clocking). Integration notes are in
@@ -16,20 +16,23 @@ and the run records in [runs/](runs/runs.rst), which hold the history.
 
 ## Status
 
-**Signed off: run 17 ends in SIGNOFF PASS** (29 checks passed, the lock included; not applicable:
+**Signed off: run 18 ends in SIGNOFF PASS** (29 checks passed, the lock included; not applicable:
 frozen, rebuilt, levels, faults, and record, which a recording run writes rather than compares), and
 every own script passes on its database: the clock checks (insertion, skew, gate share, trunk
 latency) and their damaged copies, the scan flush through all eight chains of the final netlist and
 its broken copy, the four-state simulation and its copy with a reset removed, the gate enable report
 and the hand-off reports with their bad inputs.
 
-Run 17 is one `make signoff SIGNOFF_ARGS=--record` at 8 threads from a fresh clone of commit 381508a
+Run 18 is one `make signoff SIGNOFF_ARGS=--record` at 8 threads from a fresh clone of commit 17d6a2d
 with an empty build folder and the locked limits beside it, with nothing resumed (make exit 0 after
-2 h 37 min, runs/17_clean_checkout.rst). Against run 16 it changes the flow only: the stash compare
-registers are repaired at global route to a margin of 0.55 ns that covers their measured gap between
-estimate and extraction, and every hold repair now includes the shift hold of the Gray count into its
-first synchronizer stage. The commits after 381508a change records and documents, and no input of
-any stage.
+4 h 25 min, runs/18_clean_checkout.rst). Against run 17 it changes the global-route stage only: hold
+is repaired there to 0.14 ns, and to 0.30 ns into the scan chains' first registers, which covers the
+loss from estimate to extraction that run 17 measured (runs/17_hold_gap.txt), and the second setup
+repair may buffer again after the rebuffer chains are taken out. The global-routed database met
+setup (+0.039 ns, TNS 0) and hold (+0.132 ns at the fast corner), and the detailed route's extraction
+met both before any routed repair (+0.051 ns and +0.062 ns); the routed repair and ECO changed 72
+cells (run 17: 116). The commits after 17d6a2d change records and documents, and no input of any
+stage.
 
 Closed:
 
@@ -38,30 +41,30 @@ Closed:
   with the stash rule of the interface specification (Insertion and refresh, step 5) that the Murphi
   pipeline model showed missing: a live entry is kept when the stash holds an expired one, and an
   expired entry in hand is dropped without a report.
-- Testbench: twelve runs pass on the RTL and on the synthesized and final netlists (run 17's sign-off);
+- Testbench: twelve runs pass on the RTL and on the synthesized and final netlists (run 18's sign-off);
   `stash_expiry` fails on the controller before the stash fix.
 - Murphi models of the pinhole table on the stash rule of step 5, with two invariants that fail on the
   earlier rule (`make model`: both pass).
 - Flow on the frozen outline: floorplan with 80 um strip gaps and read registers anchored at their
-  SRAM pins, trunk plan version 6, layer values fitted to the extraction at global route, three
-  routed repair rounds (96, 14 and 6 cells changed in run 17), the routed ECO (no cell changed in
-  run 17), GDS, views and hand-off (`make handoff`). The extraction of run 17's detailed route met
-  setup before any routed repair (+0.142 ns).
-- Run 17's sign-off: setup, hold, recovery, removal, output and pulse-width checks in both modes at
-  every corner, electrical, clocks and port skew, grid, IR drop, routing, antennas, DRC (0 markers,
-  run 17), LVS, parasitics, crossings, equivalence, structure, power, gate-level simulation,
-  coverage, mutants, size and the goals (die area and aspect). DRC took 2,051 s.
+  SRAM pins, trunk plan version 6, layer values fitted to the extraction at global route, setup and
+  hold margins at global route that cover the measured gap to the extraction (runs/18_estimate_gap.txt,
+  runs/18_hold_gap.txt), three routed repair rounds (67, 5 and 0 cells changed in run 18), the routed
+  ECO (no cell changed), GDS, views and hand-off (`make handoff`).
+- Run 18's sign-off: setup, hold, recovery, removal, output and pulse-width checks in both modes at
+  every corner, electrical, clocks and port skew, grid, IR drop, routing, antennas, DRC (0 markers),
+  LVS, parasitics, crossings, equivalence, structure, power, gate-level simulation, coverage, mutants,
+  size and the goals (die area and aspect). DRC took 3,278 s.
 
 Open:
 
-- The global-route estimate still misses setup by 0.064 ns (TNS -0.673, run 17) on the offer's deep
-  compare paths into `u_offer.hand_q`, which the estimate reads 0.21 to 0.26 ns worse than the
-  extraction (runs/15_estimate_gap.txt); the repair at global route stops at -0.072 ns on them. The
-  stash compares, whose estimate is optimistic, now read +0.547 ns at global route against +0.142 ns
-  extracted (runs/17_estimate_gap.txt), and the detailed route's extraction meets setup.
-- Hold at global route does not carry over: +0.083 ns on the estimate at the fast corner became
-  -0.069 ns on the first extraction (run 17), a gap of 0.15 ns against the 0.08 ns margin. The first
-  routed repair round mends it with 18 buffers.
+- The stash compares lose up to 0.521 ns from the global-route estimate to the extraction (run 18,
+  runs/18_estimate_gap.txt) against their margin of 0.55 ns there: 0.03 ns to spare.
+- On the flow's extraction setup fell from +0.051 ns to -0.016 ns over the first two routed repair rounds, whose
+  changes were mostly trunk pads, before the third round's pin swaps brought it to +0.046 ns, on
+  `u_timebase.now_q` into `u_offer.hand_q`; that path was not traced further. Sign-off read it at
+  +0.222 ns, the design's worst.
+- The global-route stage took 5,478 s in run 18 against 2,522 s in run 17, and the whole
+  `make signoff` 4 h 25 min; its log does not time the steps, so the cost of each repair is not known.
 - Mutants: three of 30 and four of 20 in control logic survive, each with its reason in doc/plan.rst
   (Test). Two change only idle power (the SD buffer enable stuck at 1, the parse gate forced open).
   They show at no port, the sign-off bench may not reach inside the design, and the mutation check
@@ -71,37 +74,39 @@ Open:
 - When a request's own key is dropped at the chain bound, the controller counts PH_INSERT as well as
   PH_FAIL, where the specification counts PH_FAIL only. The bench case `own_key_drop`, run by hand
   (`tb/run_bench.sh own_key_drop`) and not among the sign-off runs, provokes it and fails on
-  PH_INSERT read as 1. The RTL is not changed in releases 1.0 and 1.1.
+  PH_INSERT read as 1. The RTL is not changed in releases 1.0 and 1.1 or in run 18.
+- The integration notes' tables still show run 17; run 18's figures are in its run record.
 
 ## Targets
 
-Each figure is the latest measured one, with its run. Run 17 was made from commit 381508a, and the
+Each figure is the latest measured one, with its run. Run 18 was made from commit 17d6a2d, and the
 bench, coverage and mutant figures are from its sign-off as well.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock | `clk_core` 8.0 ns (125 MHz), `clk_tb` 40.0 ns, `clk_scan` 40.0 ns | met in both modes | run 17, sign-off |
-| Setup, func (slow / typ / fast) | no violation | +0.296 / +1.636 / +2.250 ns, TNS 0 | run 17, sign-off |
-| Hold, func (slow / typ / fast) | no violation | +0.386 / +0.218 / +0.117 ns | run 17, sign-off |
-| Setup, shift (slow / typ / fast) | no violation | +18.328 / +18.879 / +19.206 ns | run 17, sign-off |
-| Hold, shift (slow / typ / fast) | no violation | +0.386 / +0.218 / +0.117 ns | run 17, sign-off |
-| Clock uncertainty | setup 0.24 ns, hold 50 ps | set in both modes | run 17, sign-off `clocks` |
-| Slew, load and fanout, SRAM pins included | no miss | none; worst SRAM input 0.521 ns against 0.595, worst SRAM output 11.3 fF against 64 | run 17, sign-off |
-| `clk_core` insertion delay, SRAM pins included | at most 3.0 ns | 2.741 ns (planned 2.70) | run 17, `flow/clock_insertion.tcl` |
-| `clk_core` register skew | at most 0.6 ns | 0.381 ns (1.035 ns with the SRAM pins, planned early) | run 17, `flow/clock_skew.tcl` |
-| Flops behind the regional gates | 75% or more, 4 to 8 gates | 91.8% of 8,083, 6 gates | run 17, `flow/clock_gate_share.tcl` |
-| Routed gate latency against the trunk plan (version 6) | within 150 ps | lookup -75, parse -74, insert -54, sd +40, offer +96, stats -77 ps | run 17, `flow/clock_trunk.tcl` |
-| Gate enable setup slack against the gate's own clock | no violation | +3.13 (sd) to +4.71 ns (offer) | run 17, `make gate-enables` on sign-off's extraction |
-| Outline | 3:2, die area 4,370,000 to 4,381,000 um2, aspect 1.49 to 1.51 | 2,562 x 1,708 um, 4,375,896 um2, aspect 1.50 | run 17, sign-off `goals` |
-| Utilization | 52% at RTL freeze | 52.7% (sign-off: cells and macros over the core) | run 17, sign-off |
-| Layers | Metal1 to Metal5 signals, TopMetal1 grid, no TopMetal2 | as planned | run 17, sign-off `routing`; `flow/check.tcl` in CI |
-| Static IR drop | at most 3% per rail | VDD 1.08 mV (0.09%), VSS 1.49 mV (0.12%), fed at 264 points a rail | run 17, sign-off |
-| DRC, LVS, antennas | clean | clean | run 17, sign-off |
-| Lookup rate | 31.25 per us or more | 31.25 | bench `workload`, run 17 sign-off |
-| Verdict latency | 14 cycles or less | 12 cycles | bench `workload`, run 17 sign-off |
-| Size | about 31,000 cells (ceiling 62,000) | 37,170 logic cells, 8,102 flops, STASH_DEPTH 4 | run 17, synthesis |
-| Power at the workload | none set | 69.08 mW (clock 24.87, macros 18.69) | run 17, sign-off |
-| Coverage, mutants | sign-off's bars | lines 99.3%, branches 98.4%; mutants 27 of 30, 16 of 20 in control logic | run 17, sign-off (mutants 90% and 80%) |
+| Clock | `clk_core` 8.0 ns (125 MHz), `clk_tb` 40.0 ns, `clk_scan` 40.0 ns | met in both modes | run 18, sign-off |
+| Setup, func (slow / typ / fast) | no violation | +0.222 / +1.586 / +2.216 ns, TNS 0 | run 18, sign-off |
+| Hold, func (slow / typ / fast) | no violation | +0.326 / +0.199 / +0.109 ns | run 18, sign-off |
+| Setup, shift (slow / typ / fast) | no violation | +18.343 / +18.892 / +19.217 ns | run 18, sign-off |
+| Hold, shift (slow / typ / fast) | no violation | +0.325 / +0.199 / +0.109 ns | run 18, sign-off |
+| Timing at global route | setup and hold met with a margin that covers the gap to the extraction | setup +0.039 ns (TNS 0), hold +0.132 ns; extraction before routed repair +0.051 / +0.062 ns | run 18, `7_grt_timing.txt`, `make estimate-gap`, `make hold-gap` |
+| Clock uncertainty | setup 0.24 ns, hold 50 ps | set in both modes | run 18, sign-off `clocks` |
+| Slew, load and fanout, SRAM pins included | no miss | none; worst SRAM input 0.528 ns against 0.595, worst SRAM output 11.8 fF against 64 | run 18, sign-off |
+| `clk_core` insertion delay, SRAM pins included | at most 3.0 ns | 2.692 ns (planned 2.70) | run 18, `flow/clock_insertion.tcl` |
+| `clk_core` register skew | at most 0.6 ns | 0.300 ns (0.983 ns with the SRAM pins, planned early) | run 18, `flow/clock_skew.tcl` |
+| Flops behind the regional gates | 75% or more, 4 to 8 gates | 91.8% of 8,083, 6 gates | run 18, `flow/clock_gate_share.tcl` |
+| Routed gate latency against the trunk plan (version 6) | within 150 ps | lookup -60, parse -41, insert -37, sd -79, offer -81, stats -44 ps | run 18, `flow/clock_trunk.tcl` |
+| Gate enable setup slack against the gate's own clock | no violation | +3.09 (sd) to +4.51 ns (offer) | run 18, `make gate-enables` on sign-off's extraction |
+| Outline | 3:2, die area 4,370,000 to 4,381,000 um2, aspect 1.49 to 1.51 | 2,562 x 1,708 um, 4,375,896 um2, aspect 1.50 | run 18, sign-off `goals` |
+| Utilization | 52% at RTL freeze | 52.8% (sign-off: cells and macros over the core) | run 18, sign-off |
+| Layers | Metal1 to Metal5 signals, TopMetal1 grid, no TopMetal2 | as planned | run 18, sign-off `routing`; `flow/check.tcl` in CI |
+| Static IR drop | at most 3% per rail | VDD 1.11 mV (0.09%), VSS 1.49 mV (0.12%), fed at 264 points a rail | run 18, sign-off |
+| DRC, LVS, antennas | clean | clean | run 18, sign-off |
+| Lookup rate | 31.25 per us or more | 31.25 | bench `workload`, run 18 sign-off |
+| Verdict latency | 14 cycles or less | 12 cycles | bench `workload`, run 18 sign-off |
+| Size | about 31,000 cells (ceiling 62,000) | 37,170 logic cells, 8,102 flops, STASH_DEPTH 4 | run 18, synthesis |
+| Power at the workload | none set | 69.09 mW (clock 24.86, macros 18.69) | run 18, sign-off |
+| Coverage, mutants | sign-off's bars | lines 99.3%, branches 98.4%; mutants 27 of 30, 16 of 20 in control logic | run 18, sign-off (mutants 90% and 80%) |
 
 ## Building and testing
 
@@ -139,6 +144,9 @@ with NumPy, `jq` and `bc`, and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`.
 `make model`.
 
 ## Release
+
+Run 18's build (commit 17d6a2d and the records after it) is signed off by its recording run; see
+below for whether it was made a release.
 
 Release 1.1 is commit 3b486fa, tagged `v1.1`. Release 1.0 (commit a428d22, tag `v1.0`, the build of
 run 16) stays as it was.

@@ -145,39 +145,47 @@ gate share 91.8% of 8,083 flops behind 6 gates. The scan flush passed through al
 four-state simulation passed, and the scan flush, the four-state simulation, the clock checks and
 the hand-off reports each failed on their bad inputs.
 
-.. list-table:: Gate latency (ns, routed) against trunk plan version 6
+.. list-table:: Gate latency (ns, routed) against trunk plan version 6, in force, and version 5
    :header-rows: 1
 
    * - Gate
      - Routed
      - Against v6 (ps)
+     - Against v5 (ps)
      - Enable setup slack (ns)
    * - lookup
      - 0.590
      - -60
+     - -30
      - +4.043
    * - parse
      - 0.679
      - -41
+     - +59
      - +4.364
    * - insert
      - 0.633
      - -37
+     - -177
      - +4.169
    * - sd
      - 0.911
      - -79
+     - -99
      - +3.094
    * - offer
      - 0.729
      - -81
+     - -91
      - +4.507
    * - stats
      - 0.676
      - -44
+     - +56
      - +4.320
 
-Every gate is within the 150 ps tolerance of version 6. The SRAM clock pins are at 1.708 to
+Every gate is within the 150 ps tolerance of version 6. Against version 5, insert would be outside
+it, as in run 17. The SRAM clock pins are at 1.708 to
 1.828 ns against 1.75 ns. The enable slack is each gate's enable setup slack against that gate's
 own clock arrival, from ``make gate-enables`` on the sign-off's extraction.
 
@@ -189,3 +197,18 @@ What run 18 closes, and what it leaves
   +0.062 ns. The routed repair and ECO changed 72 cells.
 * Left thin: the stash compares lost 0.521 ns against their margin of 0.55 ns, and the global
   route's stage time doubled.
+
+Release run
+-----------
+
+The sign-off command's release run was made on commit 9b68142, which changes no stage input against
+17d6a2d (it adds the records of this run), in run 18's clone and build folder (843 s)::
+
+    SIGNOFF PASS lochan_fw: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The lock was judged (2 of 2), the record check compared the run's figures with ``runs/signoff.csv``
+(19 of 19 items passed), and the pending list is empty. Its DRC left out the kit's extra rules, which
+the release bars skip for a design of over 10,000 cells; run 18's sign-off ran them clean (3,278 s).
+Commit 9b68142 is release 1.2 (tag ``v1.2``). From the release run's clock check: port register
+skew from the mean at most 0.129 ns for ``clk_core`` in ``func`` (slow) and 0.129 ns for
+``clk_scan`` in ``shift`` (slow).

@@ -145,23 +145,20 @@ with NumPy, `jq` and `bc`, and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`.
 
 ## Release
 
-Run 18's build (commit 17d6a2d and the records after it) is signed off by its recording run; see
-below for whether it was made a release.
+Release 1.2 is commit 9b68142, tagged `v1.2`. Releases 1.1 (commit 3b486fa, tag `v1.1`, the build of
+run 17) and 1.0 (commit a428d22, tag `v1.0`, the build of run 16) stay as they were.
 
-Release 1.1 is commit 3b486fa, tagged `v1.1`. Release 1.0 (commit a428d22, tag `v1.0`, the build of
-run 16) stays as it was.
-
-- Its build is that of run 17: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-  commit 381508a, SIGNOFF PASS with every own script passing. Commit 3b486fa adds only run 17's
-  records (runs/signoff.csv, worst paths, estimate gap) and changes no input of any stage, so make
-  rebuilds nothing for it.
-- The sign-off command's release run, `signoff run signoff/lochan_fw.toml --release`, on 3b486fa in
-  run 17's clone and build, ended in `SIGNOFF PASS lochan_fw: 30 passed; not applicable: frozen,
-  rebuilt, levels, faults` in 582 s, with the record compared (19 of 19 items) and the pending list
-  empty. Its DRC left out the kit's extra rules, which the release bars skip above 10,000 cells;
-  run 17's sign-off had run them clean (2,051 s).
-- Against release 1.0 the RTL and the synthesized netlist are the same; the layout differs by the flow changes
-  of run 17 (stash compare margin at global route, shift hold repair of the Gray count). The
-  integration notes give run 17's figures.
-- The open items above stay open in release 1.1. The hand-off views are built by `make handoff` into
+- Its build is that of run 18: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+  commit 17d6a2d, SIGNOFF PASS with every own script passing. Commit 9b68142 adds only run 18's
+  records (runs/signoff.csv, worst paths, estimate and hold gaps) and changes no input of any stage,
+  so make rebuilds nothing for it.
+- The sign-off command's release run, `signoff run signoff/lochan_fw.toml --release`, on 9b68142 in
+  run 18's clone and build, ended in `SIGNOFF PASS lochan_fw: 30 passed; not applicable: frozen,
+  rebuilt, levels, faults` in 843 s, with the lock judged, the record compared (19 of 19 items) and
+  the pending list empty. Its DRC left out the kit's extra rules, which the release bars skip above
+  10,000 cells; run 18's sign-off had run them clean (3,278 s).
+- Against release 1.1 the RTL and the synthesized netlist are the same; the layout differs by the
+  global-route changes of run 18 (hold margins of 0.14 and 0.30 ns, a second setup repair that may
+  buffer). The integration notes' tables still give run 17's figures; run 18's are in its record.
+- The open items above stay open in release 1.2. The hand-off views are built by `make handoff` into
   `build/lochan_fw/handoff/` and are not committed.

@@ -74,7 +74,7 @@ Open:
 - When a request's own key is dropped at the chain bound, the controller counts PH_INSERT as well as
   PH_FAIL, where the specification counts PH_FAIL only. The bench case `own_key_drop`, run by hand
   (`tb/run_bench.sh own_key_drop`) and not among the sign-off runs, provokes it and fails on
-  PH_INSERT read as 1. The RTL is not changed in releases 1.0 and 1.1 or in run 18.
+  PH_INSERT read as 1. The RTL is not changed in releases 1.0 to 1.2.
 - The integration notes' tables still show run 17; run 18's figures are in its run record.
 
 ## Targets

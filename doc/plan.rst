@@ -1803,17 +1803,20 @@ the apply edge, as the controller's registered views do, so an expiry in the
 one cycle between that view and the drop is not counted against the first
 invariant.
 
-One deviation stays open, and the models leave the event counters out, so
-they do not check it. When a request's own key comes back into the hand and is
-dropped at the chain bound, the controller counts PH_INSERT as well as
-PH_FAIL, where the specification counts PH_FAIL only. The bench case
-``own_key_drop`` provokes it and fails, as a listed miss. The request and a
-resident learned entry share a home row whose other homes are static, so the
-two swap in that row until the sixteenth move drops the request's own key at a
-full stash. The PH_FAIL report carries that key as specified, and PH_INSERT
-then reads 1 where the specification gives 0. The case is run by hand
-(``tb/run_bench.sh own_key_drop``) and is not one of the sign-off runs, which
-must all pass. Its keys come from ``tests/cases/own_key_drop_keys.py``.
+Releases 1.0 to 1.2 keep one deviation, and the models leave the event
+counters out, so they do not check it. When a request's own key comes back
+into the hand and is dropped at the chain bound, the controller counts
+PH_INSERT as well as PH_FAIL, where the specification counts PH_FAIL only. The
+bench case ``own_key_drop`` provokes it. The request and a resident learned
+entry share a home row whose other homes are static, so the two swap in that
+row until the sixteenth move drops the request's own key at a full stash. The
+PH_FAIL report carries that key as specified, and PH_INSERT then reads 1 where
+the specification gives 0. Its keys come from
+``tests/cases/own_key_drop_keys.py``. On release 1.2's RTL the case fails and
+is run by hand only (``tb/run_bench.sh own_key_drop``). Release 1.3 fixes the
+controller by an ECO (section ECO for the PH_INSERT rule), and its bench runs
+``own_key_drop`` after ``stash_expiry`` in one run (``+then=own_key_drop``),
+since the sign-off command takes at most twelve runs.
 
 * The sign-off command runs the testbench on the RTL and the netlists with
   coverage and mutants, and it checks equivalence, the clock crossing, timing
@@ -1860,3 +1863,173 @@ reading, are kept here until a test answers them:
   window of about 50 cycles.
 * The four-state simulation reads the synthesized netlist, because Icarus
   cannot read one construct of the configuration unit.
+
+ECO for the PH_INSERT rule (release 1.3)
+========================================
+
+Releases 1.0 to 1.2 count PH_INSERT beside PH_FAIL when a request's own key
+is dropped at the chain bound, where the specification (Insertion and
+refresh) counts PH_FAIL only. Chip integration holds release 1.2's views, so
+the fix is made as a functional ECO on release 1.2's final database. The
+frozen RTL and scripts are left as they are and still rebuild release 1.2.
+The change lives in ``eco/``.
+
+Cause
+-----
+
+The controller counts PH_INSERT at the apply edge of the first step whenever
+that step writes the request key (``plan_insert_q``). When both homes are
+live, that first write displaces a victim and starts a kick-out chain, and
+the count is then made before the chain's outcome is known. If the request
+key later comes back into the hand and is still there at the sixteenth move,
+it is dropped with a PH_FAIL report, and PH_INSERT has already been counted.
+The controller also keeps no record of where the request key is once it has
+been displaced, so the drop cannot tell the request key from any other entry.
+
+RTL change
+----------
+
+The patch ``eco/ph_insert_own_key.patch`` changes ``lochan_ph_ctrl.sv`` in two
+places and adds ``own_key_drop`` to the bench runs. The sign-off command takes
+at most twelve runs, so the testbench now accepts a second program with
+``+then=NAME``, which runs after both resets as a run of its own, and the
+``stash_expiry`` run becomes ``+test=stash_expiry +then=own_key_drop``. On
+release 1.2's controller that run fails in its second part, on PH_INSERT read
+as 1.
+
+A second directed case, ``other_key_drop``, follows ``kickout``
+(``+test=kickout +then=other_key_drop``, keys from
+``tests/cases/other_key_drop_keys.py``). Five learned entries form a path of
+homes from the request's way 0 row to the static way 1 wall, and a twin shares
+both homes with the request. The chain runs out along the path and back,
+writes the request into its way 1 home over the twin at move 11, and runs the
+path again, so that moves 3, 5, 6, 8, 13 and 15 write the request's way at
+other rows. After move 16 the last path entry is dropped at the full stash,
+and PH_INSERT and PH_FAIL both read 1. The case passes on release 1.2's
+controller as well, since there the count at the first move is right.
+
+Five hand mutations of the new logic were run against the bench: the row
+compare of ``move_takes_own`` removed, the take never made, the end of a chain
+in a free row never counted, the first move's place never recorded, and the
+own-key test of the drop removed. Each fails a run (``other_key_drop``,
+``own_key_drop`` or ``kickout``). Without ``other_key_drop`` the first of them
+survived every run.
+
+* A first step that writes the key and reads on (``plan_next_read_q``) no
+  longer counts. The chain counts PH_INSERT when it ends: at a move into a
+  row that is not live (``HAND_CLEAR``), at a stash placement, or at a drop
+  at the bound (a PH_FAIL report taken or an expired entry discarded) unless
+  the entry dropped is the request key.
+* The request key is followed through the chain. Every move takes into the
+  hand the entry at the row that it writes, and the port registers hold that
+  way and row at the apply edge. The first move records the row of the
+  request key. A later move that writes that row takes the request key into
+  the hand, and a move that writes the request key from the hand records its
+  new row.
+
+Following the key needs eleven bits: one for "the request key is in the
+hand", one for its way and nine for its row. The controller already has a
+16-bit register that a chain leaves idle after its first step:
+``stash_hit_remaining_q`` holds the remaining time of a stash entry that a
+refresh hits, and it is read only at the apply edge of that first step. That
+register now loads its stash value only at a first step, and its low eleven
+bits hold the request key's place during a chain. No register is added, so
+the scan chains and the clock tree stay as they are. A new register would
+have added a sink to a gated clock leaf that is already at the kit's fanout
+limit of eight, and a flop to a scan chain.
+
+The reference model already counts as the specification does: it adds
+PH_INSERT only when the failed entry is not the request key, and not when the
+request key itself aged out (``pinhole_insert`` in ``model/lochan_model.py``),
+and ``tests/cases/own_key_drop_keys.py`` checks its counters. It needed no
+change. The two Murphi models were read as well. They model the table's
+content and ownership and leave the event counters out, so they need no
+change either.
+
+Netlist change
+--------------
+
+Resynthesis of the patched copy with the frozen synthesis script gives
+exactly the same 8,102 registers and the same state encodings as release
+1.2's synthesis, and 37,642 cells against 37,247. ABC maps the whole netlist
+afresh, so that difference is not the change. The change to release 1.2's
+final netlist is written as its own small module, ``eco/own_key_logic.sv``,
+mapped by Yosys with the frozen library settings
+(``eco/own_key_logic.tcl``), and applied by ``eco/own_key_edit.tcl``. Its
+inputs are register outputs of the controller, the top's ``slot_q``, and two
+next-state nets that the frozen netlist already has: that of
+``stash_hit_remaining_q`` (its stash value) and that of ``evt_fail_q`` (a
+PH_FAIL report taken). Its outputs drive the data pins of the seventeen
+changed registers, ``stash_hit_remaining_q[15:0]`` and ``evt_insert_q``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Count
+   * - Cells added
+     - 85: 34 mux2, 14 inverters, 4 xnor2, and 33 other gates
+       (``own_key_logic_stat.txt`` in the ECO's build folder)
+   * - Cells removed
+     - 2, the frozen next-state logic of ``evt_insert_q``, which then drives
+       nothing and is swept
+   * - Registers added or moved
+     - none
+   * - Nets
+     - 85 new nets, and 82 existing nets that gain a load (register outputs
+       and the two next-state nets), plus the inputs of the two swept cells
+
+The one-hot bits of ``plan_hand_q`` are taken from the synthesis log's
+recoding (``HAND_VICTIM``, ``HAND_CLEAR`` and ``HAND_ENTRY`` on bits 1, 2
+and 3, with the ``HAND_KEEP`` bit swept). The equivalence proof of the
+ECO's configuration checks that mapping with every other point.
+
+The ECO stage (``eco/own_key.tcl``) reads release 1.2's ``final.odb``, takes
+out the fill, applies the change and places each new cell at the mean place
+of the pins that it connects to. Only the new cells are legalized, every
+other cell is locked. The nets of the new cells and the inputs of the swept
+cells lose their wires and are routed again incrementally, the fill is put
+back, and the antenna session of the frozen flow follows. The timing session
+(``eco/own_key_timing.tcl``) reads the extraction, and a changed register
+whose data pin misses the hold margin of 0.08 ns at the fast corner gets a
+delay cell in front of it. Nothing else is repaired. The frozen final stage
+then writes the database, the netlist and the pictures, and the GDS and views
+are written as for release 1.2.
+
+Why not a metal-only ECO
+------------------------
+
+A metal-only ECO rewires spare cells and leaves the base layers alone.
+Release 1.2 has no spare cells, and the change needs 85 new gates, so it is a
+functional ECO that places new cells in free sites.
+
+Bounds for the ECO's sign-off
+-----------------------------
+
+The ECO's configuration (``signoff/lochan_fw_eco.toml``) keeps ports, pins,
+pin order, outline, clock tree and placement of release 1.2's final database.
+Its only exceptions are the two swept cells. Fill cells are not counted by
+the placement check. Its goals follow from the change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 102
+     - 85 gates and at most one hold delay cell for each of the 17 changed
+       registers
+   * - ``cells_removed``
+     - 2
+     - the swept next-state logic of ``evt_insert_q``
+   * - ``cells_resized``, ``cells_moved``
+     - 0
+     - only new cells are legalized
+   * - ``nets_rerouted``
+     - 190
+     - 85 new nets, 82 nets that gain a load, up to 6 inputs of the swept
+       cells and up to 17 nets split by a delay cell

@@ -1,0 +1,3 @@
+(.files, .bench.files, .bench.data) |= map($root + .)
+| .spec = $root + .spec
+| .model = $root + .model

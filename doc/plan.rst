@@ -2002,7 +2002,12 @@ Why not a metal-only ECO
 
 A metal-only ECO rewires spare cells and leaves the base layers alone.
 Release 1.2 has no spare cells, and the change needs 85 new gates, so it is a
-functional ECO that places new cells in free sites.
+functional ECO that places new cells in free sites. On release 1.2's final
+database (rebuilt in run 19), ``eco/free_sites.tcl`` counts 1,507 sites under
+fill within 20 um of the 17 changed registers and 5,765 within 50 um, against
+the 603 sites that the 85 cells need. Most of the change's cells sit between
+its source registers, which spread over about 400 um of the pinhole
+controller, so they are placed by their pins rather than in one window.
 
 Bounds for the ECO's sign-off
 -----------------------------

@@ -2027,7 +2027,8 @@ the placement check. Its goals follow from the change:
    * - ``cells_added``
      - 102
      - 85 gates and at most one hold delay cell for each of the 17 changed
-       registers
+       registers. Run 19 needed no delay cell, but 8 fanout buffers and one
+       antenna diode (94 cells, see below)
    * - ``cells_removed``
      - 2
      - the swept next-state logic of ``evt_insert_q``
@@ -2038,3 +2039,15 @@ the placement check. Its goals follow from the change:
      - 190
      - 85 new nets, 82 nets that gain a load, up to 6 inputs of the swept
        cells and up to 17 nets split by a delay cell
+
+The first routed ECO of run 19 broke the kit's fanout limit of eight on five
+pins (sign-off's ``electrical`` check). The mapped change drives 16 and 10
+loads from two of its own gates and adds 9 loads to ``port_write_q[1]``, and
+``slot_q[1]`` and ``stash_valid_q[3]`` already drove eight loads each. The
+stage now buffers every net of the change over the limit after the new cells
+are legalized: the change's own loads in groups of up to eight by place, then
+the nearest other loads until the driver is within the limit. That takes 8
+``sg13g2_buf_2`` cells, and one existing load
+(``u_ph_ctrl.stash_row_q[510]_reg`` on ``stash_valid_q[3]``) now sits behind
+a buffer. The antenna session added one
+diode. The goals were set before the first run and were not changed.

@@ -122,21 +122,21 @@ lef-compare-bad: $(ECO_STAMPS)/views.$(ECO_VIEWS_KEY)
 
 eco-checks: eco-clock-checks eco-scan-sim eco-xcheck eco-gate-enables lef-compare lef-compare-bad
 
-# STAGE-BY-STAGE PATHS
-# The worst setup path at the slow corner and the worst hold path at the fast corner in each
-# mode, on a sign-off run's extraction, written for runs/. PATH_THROUGH adds the worst path
-# through those cells. For example:
+# PATHS THROUGH THE CHANGE
+# The worst setup path at the slow corner and the worst hold path at the fast corner in each mode
+# through the cells that PATH_THROUGH names, on a sign-off run's extraction, for
+# runs/excerpt_stages.py. For example:
 #   make path-stages PATH_ODB=build/lochan_fw_eco/final.odb PATH_SIGNOFF=build/signoff/lochan_fw-eco \
-#     PATH_THROUGH='eco_own_key_*' PATH_OUT=runs/19_eco_path_stages.txt
+#     PATH_THROUGH='eco_own_key_*' PATH_OUT=build/lochan_fw_eco/reports/path_stages.txt
 PATH_SPEF_slow := slow_1p08V_125C.spef
 PATH_SPEF_fast := fast_1p32V_m40C.spef
 path-stages:
-	@test -n "$(PATH_ODB)" -a -n "$(PATH_SIGNOFF)" -a -n "$(PATH_OUT)" || { echo "set PATH_ODB, PATH_SIGNOFF and PATH_OUT"; exit 1; }
+	@test -n "$(PATH_ODB)" -a -n "$(PATH_SIGNOFF)" -a -n "$(PATH_OUT)" -a -n "$(PATH_THROUGH)" || { echo "set PATH_ODB, PATH_SIGNOFF, PATH_THROUGH and PATH_OUT"; exit 1; }
 	@mkdir -p $(LOGS)
 	@rm -f $(PATH_OUT).tmp
 	@for mode in func shift; do for corner in slow fast; do \
 	  CORNER=$$corner MODE=$$mode SDC=constraints/$$mode.sdc PATH_ODB=$(PATH_ODB) THROUGH='$(PATH_THROUGH)' \
-	    PATH_SPEF=$(PATH_SIGNOFF)/parasitics/$(PATH_SPEF_$$corner) \
+	    PATH_SPEF=$(PATH_SIGNOFF)/parasitics/$$(if [ $$corner = slow ]; then echo $(PATH_SPEF_slow); else echo $(PATH_SPEF_fast); fi) \
 	    $(OPENROAD) -log $(LOGS)/path_stages_$${mode}_$$corner.log flow/path_stages.tcl > $(LOGS)/path_stages_$${mode}_$$corner.out 2>&1 \
 	    || { tail -5 $(LOGS)/path_stages_$${mode}_$$corner.out; exit 1; }; \
 	  sed -n '/^PATH /,$$p' $(LOGS)/path_stages_$${mode}_$$corner.out >> $(PATH_OUT).tmp; \

@@ -103,6 +103,117 @@ foreach inst $new_cells {
 }
 puts $summary [format "largest legalizing move %.1f um" $moved]
 
+# FANOUT
+# The mapped change ignores the kit's fanout limit of eight, and some of its source registers
+# already drive eight loads. Each net of the change over the limit gets buffers: the change's
+# own loads first, in groups of up to eight by place, then the nearest other loads until the
+# driver is within the limit.
+set fanout_limit 8
+set fanout_buffers 0
+set buffers {}
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc pin_point {iterm} {
+  return [location [$iterm getInst]]
+}
+proc group_centre {group} {
+  set xs [lmap iterm $group {lindex [pin_point $iterm] 0}]
+  set ys [lmap iterm $group {lindex [pin_point $iterm] 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set change_nets [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set change_nets [$net getName] $net
+    }
+  }
+}
+set new_set [dict create]
+foreach inst $new_cells {
+  dict set new_set [$inst getName] 1
+}
+dict for {name net} $change_nets {
+  set loads [input_loads $net]
+  if {[llength $loads] + [llength [$net getBTerms]] <= $fanout_limit} {
+    continue
+  }
+  set own [lsort -real -index 1 [lmap iterm $loads {
+    if {![dict exists $new_set [[$iterm getInst] getName]]} continue
+    list $iterm [lindex [pin_point $iterm] 0]
+  }]]
+  set others [lmap iterm $loads {
+    if {[dict exists $new_set [[$iterm getInst] getName]]} continue
+    set iterm
+  }]
+  set groups {}
+  set group {}
+  foreach item $own {
+    lappend group [lindex $item 0]
+    if {[llength $group] == $fanout_limit} {
+      lappend groups $group
+      set group {}
+    }
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  while {[llength $others] + [llength $groups] > $fanout_limit} {
+    if {[llength [lindex $groups end]] == $fanout_limit} {
+      lappend groups {}
+    }
+    set reference [lindex $groups end]
+    if {![llength $reference]} {
+      set reference [lindex $groups end-1]
+    }
+    lassign [group_centre $reference] cx cy
+    set nearest [lindex [lsort -real -index 1 [lmap iterm $others {
+      lassign [pin_point $iterm] x y
+      list $iterm [expr {abs($x - $cx) + abs($y - $cy)}]
+    }]] 0 0]
+    set others [lsearch -all -inline -not -exact $others $nearest]
+    lset groups end [concat [lindex $groups end] [list $nearest]]
+  }
+  foreach group $groups {
+    set buffer_name eco_own_key_fanout_$fanout_buffers
+    lassign [group_centre $group] x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [get_pins [pin_name [$net getFirstOutput]]]] \
+      -load_pins [lmap iterm $group {get_pins [pin_name $iterm]}] \
+      -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
+    # insert_buffer appends a number to both names, which are set back.
+    set buffer [[[lindex $group 0] getNet] getFirstOutput]
+    [$buffer getInst] rename $buffer_name
+    [$buffer getNet] rename ${buffer_name}_net
+    lappend buffers [$buffer getInst]
+    incr fanout_buffers
+  }
+  puts $summary "fanout: $name [llength $loads] loads, [llength $groups] buffers"
+}
+puts $summary "fanout buffers $fanout_buffers"
+
+# Only the buffers move while they are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $buffers} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {40 20}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set new_cells [concat $new_cells $buffers]
+
 # ROUTING
 # Nets of the new cells and the inputs of the swept ones lose their wires and are routed again.
 set changed [destroy_changed_wires $before]

@@ -9,23 +9,21 @@ sends its report stream from the north edge to the CPU port across the die.
 The behaviour at the ports is specified in the Lochan-FW interface
 specification, and the structure, floorplan and budgets in the Lochan-FW plan.
 
-The rules in these notes hold for the signed-off block. The measured figures
-are from run 17, the latest signed-off run on the frozen outline, and every
-table that holds them says so. Run 17 is one ``make signoff`` from a clean
-checkout of commit 381508a with an empty build folder. Sign-off passed, with 29
-checks passed and five not applicable. The pin, clock, port and scan figures are written by
-``make handoff`` from the routed database (see Hand-off views), and the power
-and IR figures come from the sign-off report.
+These notes are for release 1.3, which is release 1.2's routed database with
+one functional ECO in the pinhole controller (see Changes from release 1.2).
+The rules in these notes are those of release 1.2, because the ECO changes no
+port, pin, constraint or scan chain. The measured figures are from run 19, and
+every table that holds them says so. Run 19 rebuilt release 1.2 from commit
+dbcc179 and then applied the ECO to that database. The pin, clock, port and
+scan figures are written by ``make handoff`` from the ECO's routed database
+(see Hand-off views), and the clock tree checks are the flow's own checks on
+it.
 
-Run 18 (commit 17d6a2d) is the later signed-off run and the build of the
-current README figures. It changes only the global-route stage and the stages
-after it, so its pins and scan chains come from the same placement and
-stitching as run 17's. Its clock, port timing, power and IR figures differ
-from run 17's (insertion delay 2.692 against 2.741 ns, register skew 0.300
-against 0.381 ns, power 69.09 against 69.08 mW, VDD drop 1.11 against
-1.08 mV); its sign-off and clock figures are in the run record
-(``runs/18_clean_checkout.rst``). The tables below were not regenerated from
-run 18's hand-off views and still show run 17.
+Where a figure comes from sign-off (power, IR drop, port register skew and the
+setup slack of the gate enables), it is from the sign-off run of the ECO's
+configuration in run 19. That run passed every check but one goal of the ECO
+itself (the count of rerouted nets, see Changes from release 1.2), so release
+1.3 is not yet signed off.
 
 Outline and pins
 ================
@@ -41,7 +39,7 @@ Metal3, north and south pins on Metal2. In each group the pins are sorted by
 name, with bus bits in index order, and they run from south to north on the
 west edge and from west to east on the north and south edges.
 
-.. list-table:: Pins, run 17 (die coordinates, pin centres)
+.. list-table:: Pins, run 19, release 1.3 (die coordinates, pin centres)
    :header-rows: 1
    :widths: 22 9 10 8 31 20
 
@@ -135,7 +133,7 @@ clock pins are planned 0.80 ns before the registers that capture their read
 data. The chip sees the tree only through the block's latency, which the
 Liberty model carries.
 
-.. list-table:: Clock arrival from the clock pin, run 17
+.. list-table:: Clock arrival from the clock pin, run 19, release 1.3
    :header-rows: 1
    :widths: 52 24 24
 
@@ -144,44 +142,46 @@ Liberty model carries.
      - Fast (ns)
    * - Mean over the ``clk_core`` registers, midway between early and late
        (the reference of the port budgets)
-     - 2.402
-     - 1.059
+     - 2.412
+     - 1.069
    * - Mean over the ``clk_tb`` registers, as above
      - 2.375
      - 1.015
    * - Registers at the tap inputs and ``tap_tready``, late
-     - 2.545 to 2.621
-     - 1.109 to 1.166
+     - 2.510 to 2.596
+     - 1.112 to 1.139
    * - Registers at the verdict ports, late
-     - 2.420 to 2.580
-     - 1.056 to 1.121
+     - 2.429 to 2.589
+     - 1.063 to 1.128
    * - Registers at the report ports, late
-     - 2.550 to 2.611
-     - 1.123 to 1.163
+     - 2.524 to 2.589
+     - 1.126 to 1.143
    * - Registers at ``tb_seconds``, late
      - 2.507 to 2.515
-     - 1.072 to 1.078
+     - 1.073 to 1.078
    * - SRAM clock pins, late
-     - 1.705 to 1.798
+     - 1.708 to 1.827
      - not measured
    * - Every ``clk_core`` register, late (insertion limit 3.0 ns at slow)
-     - 2.359 to 2.741
+     - 2.392 to 2.692
      - not measured
    * - Model clock tree path of ``clk_core``, minimum and maximum
-     - 1.552, 2.551
-     - 0.699, 1.163
+     - 1.549, 2.534
+     - 0.710, 1.172
 
 Late arrivals include the 5% derate of the constraints. The figures come from
 the trunk table below and from the port reports of the hand-off
 (``reports/ports_slow.txt`` and ``reports/ports_fast.txt``). Sign-off takes
-its own mean over the same registers and reads 2.403 ns for ``clk_core`` at
-the slow corner, about 1 ps above the port report.
+its own mean over the same registers. In run 19 it read 2.414 ns for
+``clk_core`` at the slow corner.
 
 The clock checks of the flow (``make clock-checks`` and
-``make gate-enables``) read the routed block at the slow corner with
-extracted parasitics and the 5% derate.
+``make gate-enables``, and ``make eco-clock-checks`` and
+``make eco-gate-enables`` on the ECO's database) read the routed block at the
+slow corner with extracted parasitics and the 5% derate. The gate enable
+check reads sign-off's extraction.
 
-.. list-table:: Clock tree checks, run 17
+.. list-table:: Clock tree checks, run 19, release 1.3
    :header-rows: 1
    :widths: 52 24 24
 
@@ -189,27 +189,27 @@ extracted parasitics and the 5% derate.
      - Result
      - Limit
    * - Insertion delay, worst ``clk_core`` sink with the SRAM clock pins
-     - 2.741 ns
+     - 2.692 ns
      - 3.0 ns
    * - Skew over the 8,083 ``clk_core`` registers
-     - 0.381 ns
+     - 0.300 ns
      - 0.6 ns
    * - ``clk_core`` flops behind the six regional gates
      - 91.8%
      - at least 75%
    * - Regional gate latency against the trunk plan, worst
-     - 96 ps late (``u_gate_offer``)
+     - 81 ps early (``u_gate_offer``)
      - 150 ps
    * - Setup slack of the gate enables, worst
-     - +3.133 ns (``u_gate_sd``)
+     - +3.094 ns (``u_gate_sd``)
      - reported only
    * - Port register skew from the mean, ``clk_core`` in ``func``, worst
        corner (sign-off)
-     - 0.137 ns (slow)
+     - 0.130 ns (slow)
      - 0.5 ns
    * - Port register skew from the mean, every clock, mode and corner
        (sign-off)
-     - 0.169 ns (``shift``, slow)
+     - 0.130 ns (``shift``, slow)
      - 1.2 ns
 
 The trunk plan (``flow/trunk_plan.tcl``) gives a target at the slow corner for
@@ -217,8 +217,8 @@ each regional gate and SRAM clock pin, and the specification's limit is 150 ps
 between a gate's target and its routed latency. The table is written by
 ``flow/trunk_table.tcl`` into ``trunk_table.rst`` of the hand-off folder.
 
-.. list-table:: Trunk plan (sixth version) against run 17, slow corner,
-   extracted parasitics, late arrival with the 5% derate
+.. list-table:: Trunk plan (sixth version) against run 19, release 1.3, slow
+   corner, extracted parasitics, late arrival with the 5% derate
    :header-rows: 1
 
    * - Sink
@@ -227,72 +227,72 @@ between a gate's target and its routed latency. The table is written by
      - Difference (ns)
    * - ``u_gate_lookup``
      - 0.65
-     - 0.575
-     - -0.075
+     - 0.590
+     - -0.060
    * - ``u_gate_parse``
      - 0.72
-     - 0.646
-     - -0.074
+     - 0.679
+     - -0.041
    * - ``u_gate_insert``
      - 0.67
-     - 0.616
-     - -0.054
+     - 0.633
+     - -0.037
    * - ``u_gate_sd``
      - 0.99
-     - 1.030
-     - +0.040
+     - 0.911
+     - -0.079
    * - ``u_gate_offer``
      - 0.81
-     - 0.906
-     - +0.096
+     - 0.729
+     - -0.081
    * - ``u_gate_stats``
      - 0.72
-     - 0.643
-     - -0.077
+     - 0.676
+     - -0.044
    * - ``u_ph_way0.u_sram.u_macro_low/A_CLK``
      - 1.75
-     - 1.727
-     - -0.023
+     - 1.750
+     - +0.000
    * - ``u_ph_way0.u_sram.u_macro_high/A_CLK``
      - 1.75
-     - 1.791
-     - +0.041
+     - 1.723
+     - -0.027
    * - ``u_ph_way1.u_sram.u_macro_low/A_CLK``
      - 1.75
-     - 1.729
-     - -0.021
+     - 1.757
+     - +0.007
    * - ``u_ph_way1.u_sram.u_macro_high/A_CLK``
      - 1.75
-     - 1.798
-     - +0.048
+     - 1.722
+     - -0.028
    * - ``u_offer.g_way[0].u_way.u_memory.u_macro_low/A_CLK``
      - 1.75
-     - 1.716
-     - -0.034
+     - 1.764
+     - +0.014
    * - ``u_offer.g_way[0].u_way.u_memory.u_macro_high/A_CLK``
      - 1.75
-     - 1.772
-     - +0.022
+     - 1.827
+     - +0.077
    * - ``u_offer.g_way[1].u_way.u_memory.u_macro_low/A_CLK``
      - 1.75
-     - 1.705
-     - -0.045
+     - 1.757
+     - +0.007
    * - ``u_offer.g_way[1].u_way.u_memory.u_macro_high/A_CLK``
      - 1.75
-     - 1.763
-     - +0.013
+     - 1.818
+     - +0.068
    * - ``u_sd.u_buffer.u_macro_low/A_CLK``
      - 1.75
-     - 1.770
-     - +0.020
+     - 1.708
+     - -0.042
    * - ``u_sd.u_buffer.u_macro_high/A_CLK``
      - 1.75
-     - 1.767
-     - +0.017
+     - 1.709
+     - -0.041
    * - Registers, mean of 8083
      - 2.55
-     - 2.555 (2.359 to 2.741)
-     - +0.005
+     - 2.566 (2.392 to 2.692)
+     - +0.016
 
 Port timing
 ===========
@@ -322,7 +322,7 @@ the hand-off (``reports/ports_slow.txt`` and ``reports/ports_fast.txt``). Setup
 and hold are against the clock at the block's clock pin. Clock-to-output is
 taken at the 10 fF load of the constraints.
 
-.. list-table:: Port budgets and the timing model, run 17
+.. list-table:: Port budgets and the timing model, run 19, release 1.3
    :header-rows: 1
    :widths: 28 10 10 13 13 13 13
 
@@ -336,71 +336,71 @@ taken at the 10 fF load of the constraints.
    * - ``tap_*`` inputs
      - clk_core
      - 3.2
-     - setup -0.966
-     - setup -0.519
-     - 1.626
-     - 0.739
+     - setup -0.925
+     - setup -0.498
+     - 1.584
+     - 0.714
    * - ``tap_tready``
      - clk_core
      - 3.2
-     - 3.413
-     - 1.452
+     - 3.340
+     - 1.424
      -
      -
    * - ``verdict_ready``
      - clk_core
      - 3.6
-     - setup 0.576
-     - setup 0.138
-     - 1.515
-     - 0.713
+     - setup 0.555
+     - setup 0.127
+     - 1.531
+     - 0.724
    * - ``verdict_*`` outputs
      - clk_core
      - 3.6
-     - 3.316
-     - 1.389
+     - 3.331
+     - 1.398
      -
      -
    * - ``report_tready``
      - clk_core
      - 4.4
-     - setup 0.152
-     - setup -0.045
-     - 1.229
-     - 0.566
+     - setup 0.222
+     - setup -0.020
+     - 1.262
+     - 0.582
    * - ``report_*`` outputs
      - clk_core
      - 4.4
-     - 3.095
-     - 1.358
+     - 3.603
+     - 1.563
      -
      -
    * - ``tb_seconds``
      - clk_tb
      - 16.0
-     - setup -1.268
-     - setup -0.577
+     - setup -1.260
+     - setup -0.574
      - 1.543
      - 0.671
    * - ``rst_core_n``, ``rst_tb_n``
      - own clock
      - 4.0
-     - setup -0.758
-     - setup -0.339
+     - setup -0.764
+     - setup -0.341
      - none
      - none
    * - ``scan_in`` in ``func``
      - clk_core, clk_tb for ``scan_in[0]``
      - 4.0
-     - setup -0.380
-     - setup -0.275
-     - 1.512
-     - 0.661
+     - setup -0.541
+     - setup -0.336
+     - 1.525
+     - 0.665
    * - ``scan_out`` in ``func``
      - clk_core
      - 4.0
-     - 4.119
-     - 1.753
+     - 4.062
+     - 1.776
      -
      -
 
@@ -520,8 +520,8 @@ Power grid and power
      - block
      - Block grid and supply pins. VDD and VSS straps, vertical, 2.2 um wide,
        one strap of each net every 75.6 um over the whole core height. In
-       run 17 there are 33 of each, VSS from x = 43.84 to 2,463.04 um and
-       VDD from x = 81.64 to 2,500.84 um.
+       run 19 (release 1.3) there are 33 of each, VSS from x = 43.84 to
+       2,463.04 um and VDD from x = 81.64 to 2,500.84 um.
    * - TopMetal2
      - chip
      - The block has no shape on it. The chip's straps cross the TopMetal1
@@ -544,7 +544,7 @@ The drops of block and chip add, so the specification's 3% per rail is shared
 between them. The block's part is small, and the rest is left to the chip's
 TopMetal2 and the package.
 
-.. list-table:: Power and IR drop, run 17
+.. list-table:: Power and IR drop, run 19, release 1.3 (sign-off)
    :header-rows: 1
    :widths: 50 50
 
@@ -552,13 +552,13 @@ TopMetal2 and the package.
      - Value
    * - Power at the workload (final netlist, extracted parasitics, testbench
        workload at 125 MHz, typical corner)
-     - 69.08 mW
+     - 69.12 mW
    * - Clock network, part of the above
      - 24.87 mW
    * - SRAM macros, part of the above
      - 18.69 mW
    * - Static IR drop, VDD
-     - 1.08 mV (0.090% of 1.20 V)
+     - 1.11 mV (0.093% of 1.20 V)
    * - Static IR drop, VSS
      - 1.49 mV (0.124%)
    * - Share of the 3% limit used by the block (36 mV at 1.20 V)
@@ -594,7 +594,7 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
        regional gate is forced on through its ``SCE`` pin. The internal resets
        follow the reset pins, which the tester holds high during the shift.
 
-.. list-table:: Scan chains, run 17 (``reports/scan_chains.txt``)
+.. list-table:: Scan chains, run 19, release 1.3 (``reports/scan_chains.txt``)
    :header-rows: 1
    :widths: 40 60
 
@@ -617,14 +617,102 @@ Capture cycles run with ``scan_en`` at 0 and ``clk_scan`` on both ports. This
 turns the time-base crossing into a path on one clock whose hold is not
 checked, so patterns should treat the first synchronizer stages as unknown.
 
+Changes from release 1.2
+========================
+
+Release 1.3 changes one counter rule. Releases 1.0 to 1.2 counted PH_INSERT
+beside PH_FAIL when a request's own key was dropped at the bound of the
+kick-out chain, where the Lochan-FW interface specification (section Insertion
+and refresh) counts PH_FAIL only. Release 1.3 counts PH_INSERT when the chain
+ends, and not when the entry dropped at the bound is the request's own key.
+No register was added. The place of the request's key during a chain is kept
+in the low eleven bits of the stash refresh register
+(``u_ph_ctrl.stash_hit_remaining_q``), which a chain leaves idle. The
+Lochan-FW plan (section ECO for the PH_INSERT rule (release 1.3)) describes
+the change.
+
+The LEF, the pins, the ports, the committed SDC files and the scan chains are
+those of release 1.2, and the clock tree and the outline are unchanged. The
+two LEF files are equal line for line (2,291 lines). The ECO's sign-off
+configuration holds ports, pins, pin order, outline, clock tree and placement
+to release 1.2's final database. Its sign-off in run 19 passed every check
+except one goal of the ECO: the detailed router changed the wires of 278 nets,
+about 100 of them neighbours of the change, against 190 for the change alone.
+Two of those neighbours are clock leaf nets of the insert band, and the clock
+figures are those of release 1.2. In the SDC copies written out by the timing
+tool, the ``clk_core`` budgets now refer to another register near the mean
+arrival (``u_parser.stage1_data_q[28]_reg`` in ``func`` and
+``u_offer.hand_q[35]_reg`` in ``shift``, where release 1.2 had
+``u_config.order_count_q[2]_reg`` and ``u_ph_ctrl.plan_drain_remove_q_reg``).
+Nothing else in those copies differs except their date line.
+
+We compared the instance lists of the two final netlists, without the fill
+cells, and the Liberty models of both releases value by value. Release 1.2's
+views here are run 19's rebuild of it, which gave the same clock and sign-off
+timing figures as run 18, the build of release 1.2's hand-off.
+
+.. list-table:: Netlist, release 1.3 against release 1.2
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Count
+   * - Gates of the change
+     - 85 (34 mux2, 14 inverters, 4 xnor2 and 33 others)
+   * - Fanout buffers (``sg13g2_buf_2``)
+     - 8
+   * - Antenna diodes (``sg13g2_antennanp``)
+     - 1 (160 against 159)
+   * - Cells removed
+     - 2, the replaced next-state logic of ``u_ph_ctrl.evt_insert_q``
+   * - Cells of release 1.2 with another cell type
+     - none
+   * - Cells and macros without fill
+     - 57,182 against 57,090
+
+.. list-table:: Liberty models, release 1.3 against release 1.2
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Slow
+     - Fast
+   * - Values in the timing tables
+     - 3,002
+     - 3,002
+   * - Values that differ
+     - 1,149
+     - 485
+   * - Of these, in the last digit only (0.01 ps)
+     - 1,094
+     - 430
+   * - Largest difference
+     - 5.86 ps (``scan_out[3]``, clock-to-output)
+     - 1.94 ps (``scan_in[4]``, hold)
+   * - Pins, arcs or attributes added or removed
+     - none
+     - none
+
+The 55 values per corner that differ by more than 0.01 ps are all on
+``scan_in[4]`` to ``scan_in[6]``, ``scan_out[3]`` to ``scan_out[5]`` and the
+clock tree path of ``clk_core`` (0.09 ps at slow, 0.76 ps at fast). The
+clock-to-output of ``scan_out[3]`` is up to 5.86 ps shorter than in release
+1.2. The only attribute whose value changes is the cell area, 3,832,999
+against 3,832,994 in both files.
+
+The chip can keep release 1.2's LEF and committed SDC files. Everything else
+is taken from release 1.3's hand-off, the written-out SDC copies included.
+
 Hand-off views
 ==============
 
-``make handoff`` builds the hand-off from the signed-off database into
-``build/lochan_fw/handoff/``, after the ``views`` and ``gds`` stages. It copies
-what those stages wrote, writes the trunk table and the reports, and commits
-none of it. Each corner's Liberty model and SPEF come from an OpenROAD
-session with only that corner loaded.
+``make handoff`` builds release 1.3's hand-off from the ECO's routed database
+into ``build/lochan_fw_eco/handoff/``, after the ``eco-views`` and ``eco-gds``
+stages. It copies what those stages wrote, writes the trunk table and the
+reports, and commits none of it. The scan chain report is release 1.2's
+stitching report, because the ECO leaves the chains as they are. Each
+corner's Liberty model and SPEF come from an OpenROAD session with only that
+corner loaded.
 
 .. list-table::
    :header-rows: 1
@@ -641,7 +729,8 @@ session with only that corner loaded.
      - Timing model at slow_1p08V_125C and at fast_1p32V_m40C, from the
        extracted parasitics
    * - ``lochan_fw.v``
-     - Netlist with the scan chains, after the routed ECO
+     - Netlist with the scan chains, after the flow's routed ECO and the
+       functional ECO of release 1.3
    * - ``lochan_fw_slow.spef``, ``lochan_fw_fast.spef``
      - Parasitics extracted from the routed block
    * - ``sdc/func.sdc``, ``sdc/shift.sdc``

@@ -1983,7 +1983,8 @@ changed registers, ``stash_hit_remaining_q[15:0]`` and ``evt_insert_q``.
 The one-hot bits of ``plan_hand_q`` are taken from the synthesis log's
 recoding (``HAND_VICTIM``, ``HAND_CLEAR`` and ``HAND_ENTRY`` on bits 1, 2
 and 3, with the ``HAND_KEEP`` bit swept). The equivalence proof of the
-ECO's configuration checks that mapping with every other point.
+ECO's configuration checks that mapping with every other point, and in run 19
+it passed (6 of 6 items), as did the comparison with the patched RTL.
 
 The ECO stage (``eco/own_key.tcl``) reads release 1.2's ``final.odb``, takes
 out the fill, applies the change and places each new cell at the mean place

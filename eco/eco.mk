@@ -127,7 +127,7 @@ eco-checks: eco-clock-checks eco-scan-sim eco-xcheck eco-gate-enables lef-compar
 # through the cells that PATH_THROUGH names, on a sign-off run's extraction, for
 # runs/excerpt_stages.py. For example:
 #   make path-stages PATH_ODB=build/lochan_fw_eco/final.odb PATH_SIGNOFF=build/signoff/lochan_fw-eco \
-#     PATH_THROUGH='eco_own_key_*' PATH_OUT=build/lochan_fw_eco/reports/path_stages.txt
+#     PATH_THROUGH='eco_own_key_*/*' PATH_OUT=build/lochan_fw_eco/reports/path_stages.txt
 PATH_SPEF_slow := slow_1p08V_125C.spef
 PATH_SPEF_fast := fast_1p32V_m40C.spef
 path-stages:

@@ -251,3 +251,14 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - clean (3,278 s); 0 router markers
      - 52.8% (sign-off)
      - ``18_clean_checkout.rst``
+   * - 19
+     - as trial 30, and the ECO patch
+     - release 1.2 rebuilt from a clean clone of dbcc179 (its sign-off: SIGNOFF PASS, record 19 of 19); the PH_INSERT ECO on its final database (5a31f3b): 85 gates, 8 fanout buffers, 2 cells removed; ECO sign-off fails only the goal nets_rerouted (278 against 190)
+     - 37,642 (patched copy, sign-off's count)
+     - +0.222 (sign-off, both); +0.920 through the change
+     - 0 (sign-off)
+     - all hold checks pass (sign-off), worst +0.109 (func and shift, fast), both; +0.251 through the change
+     - 0
+     - clean (2,959 and 2,650 s); 0 router markers
+     - 52.8% (sign-off)
+     - ``19_eco_release_1_3.rst``

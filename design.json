@@ -65,15 +65,15 @@
       "+test=workload",
       "+test=sd_learning",
       "+test=sd_burst",
-      "+test=kickout",
+      "+test=kickout +then=other_key_drop",
       "+test=aging",
       "+test=config",
-      "+test=backpressure",
+      "+test=backpressure +then=report_stall",
       "+test=frames",
       "+test=reset_core",
       "+test=reset_tb",
       "+test=time_lost",
-      "+test=stash_expiry"
+      "+test=stash_expiry +then=own_key_drop"
     ]
   },
   "spec": "doc/interface.rst",

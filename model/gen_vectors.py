@@ -1797,7 +1797,7 @@ def run_backpressure():
     # REPORTS ARRIVE WHILE A FULL QUEUE DRAINS
     # Seven answers fill the queue and the output stage while report_tready is low. report_tready then rises a few
     # cycles into five more configuration frames, one cycle later in each round, so that their answers meet the queue
-    # full or draining. The answers of the frames that can answer before the rise may be dropped.
+    # full or draining. Those answers wait in the configuration unit, and every one of them leaves in order.
     for delay in range(8, 16):
         b.quiet()
         b.ready(100, 0)

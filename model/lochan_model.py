@@ -704,19 +704,22 @@ class Firewall:
     # REPORTS
     def block_reports(self, blocked):
         """While the report stream is held, the queue takes four messages and the output stage up to three more
-        words. Only one-word messages are raised while it is held."""
+        words. Only one-word messages are raised while it is held. Configuration answers beyond that are never
+        dropped, because they wait in order while the tap is held."""
         self.report_blocked = blocked
         self.report_releasing = False
         self.report_held = 0
 
     def release_reports(self):
-        """The held report stream is released at a cycle that the program does not fix, so from now on a message
-        beyond the queue may be dropped or kept."""
+        """The held report stream is released at a cycle that the program does not fix, so from now on an event
+        message beyond the queue may be dropped or kept."""
         self.report_releasing = True
 
     def report(self, message):
+        answer = message.words[0].value >> 56 in (MSG_COUNTER, MSG_ACK)
         if self.report_blocked:
             self.report_held += 1
+        if self.report_blocked and not answer:
             if self.report_held > REPORT_QUEUE_DEPTH + 3 and not self.report_releasing:
                 self.counters.add("REPORT_DROP")
                 return

@@ -538,10 +538,38 @@ module lochan_ph_ctrl #(
     end
   end
 
+  // REQUEST KEY IN A KICK-OUT CHAIN
+  // A chain leaves the stash refresh idle after its first step, so the register of the stash
+  // entry's remaining time then holds where the request key is. Each move takes into the hand
+  // the entry at the row that it writes, and the port registers hold that row at the apply
+  // edge. A drop at the chain bound can then tell whether it drops the request's own key.
+  logic       own_hand;
+  logic       own_way;
+  logic [8:0] own_row;
+  logic       chain_move;
+  logic       first_move;
+  logic       move_way;
+  logic [8:0] move_row;
+  logic       move_takes_own;
+
+  assign own_hand       = stash_hit_remaining_q[10];
+  assign own_way        = stash_hit_remaining_q[9];
+  assign own_row        = stash_hit_remaining_q[8:0];
+  assign chain_move     = state_q == STATE_APPLY && edge_write && (plan_hand_q == HAND_VICTIM || plan_hand_q == HAND_ENTRY);
+  assign first_move     = moves_q == 5'd1;
+  assign move_way       = port_write_q[1];
+  assign move_row       = port_addr_q[move_way];
+  assign move_takes_own = !first_move && !own_hand && own_way == move_way && own_row == move_row;
+
   always_ff @(posedge gclk) begin
     if (state_q == STATE_EVAL && edge_plan) begin
-      stash_hit_remaining_q <= stash_hit_remaining;
+      if (first_q)
+        stash_hit_remaining_q <= stash_hit_remaining;
       candidate_remaining_q <= candidate_remaining;
+    end else if (chain_move) begin
+      stash_hit_remaining_q[10] <= move_takes_own;
+      if (first_move || own_hand)
+        stash_hit_remaining_q[9:0] <= {move_way, move_row};
     end
   end
 
@@ -907,6 +935,16 @@ module lochan_ph_ctrl #(
   // which keeps the count at 3 or less.
   logic [1:0] aged_new;
 
+  // A first step that displaces a live entry reads on and starts a kick-out chain. The chain
+  // counts PH_INSERT when it ends, and not when the drop at its bound is the request's own key.
+  logic insert_written;
+  logic chain_placed;
+  logic chain_dropped_other;
+
+  assign insert_written      = apply_edge && plan_insert_q && !plan_next_read_q;
+  assign chain_placed        = apply_edge && plan_hand_q == HAND_CLEAR;
+  assign chain_dropped_other = stash_from_hand_q && (fail_taken || stash_discard) && !own_hand;
+
   assign aged_new = 2'(clear_done[0]) + 2'(clear_done[1])
                   + 2'(drop_select != '0 || stash_reclaim || stash_discard);
 
@@ -917,7 +955,7 @@ module lochan_ph_ctrl #(
       evt_fail_q    <= 1'b0;
       aged_count_q   <= 2'd0;
     end else begin
-      evt_insert_q  <= (apply_edge && plan_insert_q) || (stash_insert && !stash_from_hand_q);
+      evt_insert_q  <= insert_written || chain_placed || stash_insert || chain_dropped_other;
       evt_refresh_q <= apply_edge && plan_refresh_q;
       evt_fail_q    <= fail_taken;
       aged_count_q   <= aged_count_q + aged_new - 2'(aged_count_q != 2'd0);

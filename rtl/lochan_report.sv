@@ -40,14 +40,16 @@ module lochan_report (
   localparam int DEPTH = 4;
 
   // ARBITRATION
-  // One message is taken per cycle. A configuration answer comes first because its unit holds
-  // only one, and the others wait in their own units.
+  // One message is taken per cycle, a configuration answer first. An answer is never dropped.
+  // It waits in the configuration unit while the queue is full, and the unit then holds the
+  // tap. Event messages that find the queue full are dropped and counted.
   logic grant_config;
   logic grant_time;
   logic grant_pinhole;
   logic grant_offer;
   logic message_in;
   logic take;
+  logic full;
 
   // PINHOLE FAILURE INPUT REGISTER
   // The pinhole controller raises its failure request combinationally on the far side of the
@@ -108,14 +110,14 @@ module lochan_report (
     end
   end
 
-  assign grant_config  = cfg_msg_valid;
-  assign grant_time    = !cfg_msg_valid && time_event_valid;
-  assign grant_pinhole = !cfg_msg_valid && !time_event_valid && pinhole_held_q;
-  assign grant_offer   = !cfg_msg_valid && !time_event_valid && !pinhole_held_q && offer_held_q;
-  assign message_in    = cfg_msg_valid || time_event_valid || pinhole_held_q || offer_held_q;
+  assign grant_config  = cfg_msg_valid && !full;
+  assign grant_time    = !grant_config && time_event_valid;
+  assign grant_pinhole = !grant_config && !time_event_valid && pinhole_held_q;
+  assign grant_offer   = !grant_config && !time_event_valid && !pinhole_held_q && offer_held_q;
+  assign message_in    = grant_config || time_event_valid || pinhole_held_q || offer_held_q;
   assign take          = message_in && clock_enable;
 
-  assign cfg_msg_ready    = 1'b1;
+  assign cfg_msg_ready    = !full;
   assign time_event_ready = grant_time && clock_enable;
 
   // QUEUE ENTRY
@@ -147,7 +149,6 @@ module lochan_report (
   logic                      head_valid_q;
   logic [127:0]              head_q;
   logic [1:0]                word_index_q;
-  logic                      full;
   logic                      push;
   logic                      head_done;
   logic                      head_free;
@@ -187,6 +188,8 @@ module lochan_report (
 
       a_queue_bound: assert (!(to_place && !place_pop && full) && (waiting_q == 4'd0 || head_valid_q))
         else $error("report queue overflow");
+      a_answer_kept: assert (!(clock_enable && cfg_msg_valid && cfg_msg_ready) || push)
+        else $error("configuration answer dropped");
     end
   end
 
@@ -364,6 +367,6 @@ module lochan_report (
   end
 
   // STATS CLOCK ENABLE
-  assign enable_next = message_in || ph_fail_valid || offer_fail_valid || head_valid_q || (|skid_valid_q);
+  assign enable_next = cfg_msg_valid || message_in || ph_fail_valid || offer_fail_valid || head_valid_q || (|skid_valid_q);
 
 endmodule

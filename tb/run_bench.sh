@@ -2,7 +2,7 @@
 set -e
 cd "$(dirname "$0")/.."
 
-RUNS="workload sd_learning sd_burst kickout aging config backpressure frames reset_core reset_tb time_lost stash_expiry"
+RUNS="workload sd_learning sd_burst kickout aging config backpressure frames reset_core reset_tb time_lost stash_expiry own_key_drop other_key_drop report_stall"
 BUILD=build/bench
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAMS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -410,6 +410,43 @@ class FrameTest(unittest.TestCase):
         self.assertEqual(permit, 0)
 
 
+class ReportTest(unittest.TestCase):
+    def held_answers(self, count):
+        fw = m.Firewall()
+        fw.tb_change(20)
+        fw.take_reference()
+        fw.block_reports(True)
+        for sequence in range(1, count + 1):
+            fw.frame(m.config_frame(m.OP_SET_POLICY, sequence, bytes([(sequence - 1) & 1])), m.CPU_PORT, 0)
+        return fw
+
+    def test_answers_wait_while_the_stream_is_held(self):
+        fw = self.held_answers(10)
+        self.assertEqual([report.words[0].value >> 48 for report in fw.reports],
+                         [(m.MSG_ACK << 8) | sequence for sequence in range(1, 11)])
+        self.assertFalse(any(report.optional for report in fw.reports))
+        fw.block_reports(False)
+        fw.frame(m.config_frame(m.OP_READ_COUNTER, 11, bytes([m.CNT["REPORT_DROP"]])), m.CPU_PORT, 0)
+        counter = fw.reports[-1].words[0]
+        self.assertEqual((counter.value & 0xFFFFFFFF, counter.high), (0, 0))
+
+    def test_events_beyond_the_queue_are_dropped(self):
+        fw = self.held_answers(7)
+        fw.tick()
+        fw.tick()
+        self.assertEqual(len(fw.reports), 7)
+        self.assertEqual(fw.counters.low[m.CNT["TIME_LOST"]], 1)
+        self.assertEqual((fw.counters.low[m.CNT["REPORT_DROP"]], fw.counters.high[m.CNT["REPORT_DROP"]]), (1, 1))
+
+    def test_event_in_the_output_stage_may_be_kept(self):
+        fw = self.held_answers(4)
+        fw.tick()
+        fw.tick()
+        self.assertTrue(fw.reports[-1].optional)
+        self.assertEqual(fw.reports[-1].words[0].value >> 56, m.MSG_TIME_LOST)
+        self.assertEqual((fw.counters.low[m.CNT["REPORT_DROP"]], fw.counters.high[m.CNT["REPORT_DROP"]]), (0, 1))
+
+
 class SdTest(unittest.TestCase):
     def test_offer_and_subscribe(self):
         fw = m.Firewall()

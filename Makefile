@@ -152,20 +152,17 @@ clock-checks-bad: views
 	@$(call expect_miss,wrong_plan_clock_trunk,CLOCK_ODB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/views/$(DESIGN)_slow.spef TRUNK_PLAN=tests/cases/trunk_plan_wrong.tcl,flow/clock_trunk.tcl,the wrong plan)
 
 # SIGN-OFF
-# From a clean checkout this builds release 1.2's database and the ECO on it (eco/eco.mk), runs
-# both sign-off configurations side by side and the project's own checks on both databases
-# (clock scripts and their damaged inputs, the scan flush on each final netlist and on a broken
-# chain, the four-state simulation of each synthesized netlist, the gate enables, the LEF
-# compare), and fails if any of them fails. Release 1.2's configuration compares its figures
-# with its record. SIGNOFF_ARGS=--record renews the ECO's rows of runs/signoff.csv.
-signoff: gds views eco-gds eco-views eco-synth
+# From a clean checkout this builds the final database, GDS and views, runs the sign-off
+# configuration, then the project's own checks (clock scripts and their damaged inputs, the scan
+# flush on the final netlist and on a broken chain, the four-state simulation of the synthesized
+# netlist, the gate enables and the hand-off with its bad inputs), and fails if any of them fails.
+# SIGNOFF_ARGS passes --record or --release to the sign-off command.
+signoff: gds views
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml > build/signoff/$(DESIGN).out 2>&1 & base=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) > build/signoff/$(DESIGN)-eco.out 2>&1 & eco=$$!; \
-	wait $$base || status=1; cat build/signoff/$(DESIGN).out; \
-	wait $$eco || status=1; cat build/signoff/$(DESIGN)-eco.out; \
-	$(MAKE) -k clock-checks clock-checks-bad scan-sim-final xcheck gate-enables handoff handoff-bad eco-checks || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) > build/signoff/$(DESIGN).out 2>&1 || status=1; \
+	cat build/signoff/$(DESIGN).out; \
+	$(MAKE) -k clock-checks clock-checks-bad scan-sim-final xcheck gate-enables handoff handoff-bad || status=1; \
 	exit $$status
 
 # Each gate's enable setup slack against the gate's own clock arrival, on the sign-off run's
@@ -208,16 +205,15 @@ check-damaged: place
 flow-ci: place constraints check check-damaged
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD)
 
 # CONTINUOUS INTEGRATION
 # The test command. The sign-off command judges the lock, the design, the bench and its mutants,
 # the flow runs through placement and scan stitching with its own checks, and the sign-off command
 # then holds the placed database's constraints to the specification.
-ci: flow-ci eco-src
+ci: flow-ci
 	python3 tests/test_model.py
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco_function
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_1_stitch.odb --out build/signoff/ci_early
 
 # OWN SIMULATIONS AND MODELS
@@ -234,6 +230,5 @@ xcheck: synth
 	tests/xcheck/xcheck.sh --break
 
 include flow/fit.mk
-include eco/eco.mk
 include flow/handoff.mk
 include flow/estimate_gap.mk

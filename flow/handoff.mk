@@ -1,11 +1,10 @@
 # HAND-OFF
 # The views and the GDS are copied, not linked, so that the folder can be passed on whole and a
-# later views run cannot change it. Release 1.3 is the ECO's database (eco/eco.mk), whose scan
-# chains are release 1.2's.
-HANDOFF_FROM := $(ECO_BUILD)
+# later views run cannot change it.
+HANDOFF_FROM := $(BUILD)
 HANDOFF := $(HANDOFF_FROM)/handoff
 HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN).v $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow.spef $(DESIGN)_fast.spef
-HANDOFF_KEY := $(call stage_key,flow/handoff.mk flow/load.tcl flow/clock_load.tcl flow/trunk_plan.tcl flow/trunk_table.tcl flow/handoff_ports.tcl flow/handoff_pins.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ECO_VIEWS_KEY) $(ECO_GDS_KEY))
+HANDOFF_KEY := $(call stage_key,flow/handoff.mk flow/load.tcl flow/clock_load.tcl flow/trunk_plan.tcl flow/trunk_table.tcl flow/handoff_ports.tcl flow/handoff_pins.tcl $(FUNC_SDC) $(SHIFT_SDC),$(VIEWS_KEY) $(GDS_KEY))
 
 handoff_copy = rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc $(HANDOFF)/reports \
   && cp $(HANDOFF_FROM)/final.gds $(HANDOFF)/$(DESIGN).gds \
@@ -26,9 +25,9 @@ handoff_reports = CLOCK_ODB=$(HANDOFF_FROM)/final.odb CLOCK_SPEF=$(HANDOFF_FROM)
 
 .PHONY: handoff handoff-bad
 
-handoff: $(ECO_STAMPS)/handoff.$(HANDOFF_KEY)
-$(ECO_STAMPS)/handoff.$(HANDOFF_KEY): $(ECO_STAMPS)/views.$(ECO_VIEWS_KEY) $(ECO_STAMPS)/gds.$(ECO_GDS_KEY)
-	$(call eco_stage,handoff,$(handoff_copy) && $(handoff_reports),$(HANDOFF_KEY))
+handoff: $(STAMPS)/handoff.$(HANDOFF_KEY)
+$(STAMPS)/handoff.$(HANDOFF_KEY): $(STAMPS)/views.$(VIEWS_KEY) $(STAMPS)/gds.$(GDS_KEY)
+	$(call run_stage,handoff,$(handoff_copy) && $(handoff_reports),$(HANDOFF_KEY))
 
 # Each hand-off script must fail, with its own message, on a bad input: a plan that names a
 # gate the database lacks, a LEF with the clock pin moved off the die edge, and a Liberty
@@ -44,7 +43,7 @@ expect_fail = \
 
 HANDOFF_BAD := $(HANDOFF_FROM)/damaged/handoff
 
-handoff-bad: $(ECO_STAMPS)/views.$(ECO_VIEWS_KEY)
+handoff-bad: $(STAMPS)/views.$(VIEWS_KEY)
 	@mkdir -p $(HANDOFF_BAD) $(LOGS)
 	sed 's/^  u_gate_stats /  u_gate_report /' flow/trunk_plan.tcl > $(HANDOFF_BAD)/trunk_plan.tcl
 	sed '/PIN clk_core/,/END clk_core/s/RECT  0 /RECT  5 /' $(HANDOFF_FROM)/views/$(DESIGN).lef > $(HANDOFF_BAD)/$(DESIGN).lef

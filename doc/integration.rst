@@ -450,7 +450,9 @@ not time it against the block's clock.
   chip need not do anything.
 * After a scan session ``rst_core_n`` must be asserted before functional
   operation resumes, because entering or leaving shift leaves the state
-  undefined.
+  undefined. The time-base domain needs no reset, because its registers reload
+  at every ``clk_tb`` edge. They hold defined values two ``clk_tb`` edges after
+  shift ends.
 
 Time base
 =========

@@ -168,7 +168,7 @@ falls when the verdict queue could not take the frames that could still start,
 so that verdict backpressure loses no verdict. It falls as well while a static
 add or delete waits for the pinhole controller, or while more than three
 configuration answers wait for the report queue, so that no configuration
-frame is lost.
+frame is lost. At most eight answers wait.
 
 Parsing
 -------
@@ -265,11 +265,11 @@ Verdict order and latency
 
 The block returns exactly one verdict per frame, in the order in which the
 frames arrived. Cycle 0 of a frame is the cycle in which its first beat
-transfers. When ``verdict_ready`` is high and frames of at least four beats
-arrive no closer than four cycles apart, ``verdict_valid`` for the frame is
-high by cycle 12 at the latest. The latency that the testbench reports for a
-frame is the index of the first cycle in which that frame's verdict is valid.
-The requirement allows 14.
+transfers. When ``verdict_ready`` is high and frames of at least four beats,
+whose first four beats transfer in consecutive cycles, arrive no closer than
+four cycles apart, ``verdict_valid`` for the frame is high by cycle 12 at the
+latest. The latency that the testbench reports for a frame is the index of the
+first cycle in which that frame's verdict is valid. The requirement allows 14.
 
 With one lookup slot every four cycles the block sustains 31.25 M lookups/s.
 
@@ -357,8 +357,9 @@ time-base domain is in reset and becomes 1 one ``clk_tb`` cycle after the
 release. The count bits and the flag each pass a two-flop synchronizer into
 ``clk_core``. The synchronized count then passes a filter, which accepts a
 value only after it has been the same in three consecutive ``clk_core``
-cycles, and the accepted value is Gray-decoded. A change of ``tb_seconds``
-reaches ``now`` within 200 ns.
+cycles, and the accepted value is Gray-decoded. The filter accepts no value
+while the synchronized flag is low. A change of ``tb_seconds`` reaches ``now``
+within 200 ns.
 
 Reference
 ---------
@@ -491,7 +492,8 @@ Stash
 
 A learned stash entry that has expired is dropped and counted in PH_AGED. When
 the controller has no request to execute, it moves stash entries into home rows
-that are not live. The order in which stash entries return to the ways is free.
+that are not live. An entry whose two homes are both not live returns to way 0.
+The order in which stash entries return to the ways is free.
 
 Delete
 ------
@@ -604,6 +606,47 @@ A frame is not learned, and SD_DROP is counted, when any of these holds:
 All other SD frames are stored whole and counted in SD_MSG. Messages are
 processed in the order in which they arrived, each after its last beat has
 been stored, and the entries of a message in their order.
+
+A message holds its queue place until the engine has finished it. From the
+first cycle in which the message is at the head of the queue, and while the
+parser writes no beat into the buffer, the engine takes at most the sum of
+these terms:
+
+.. list-table:: Engine time per message
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Term
+     - Cycles
+   * - Each message
+     - 23
+   * - Each option of the options array
+     - 8
+   * - Each entry
+     - 10
+   * - Each option reference of an entry (up to 30 per entry)
+     - 1
+   * - Each reference from an OfferService to an IPv4 endpoint option, in
+       addition
+     - 8
+   * - Each reference from a SubscribeEventgroup to an IPv4 endpoint option,
+       in addition
+     - 14
+   * - Each cycle in which a request waits for the offer or pinhole
+       controller to take it
+     - 1
+
+Each cycle in which the parser writes the buffer adds at most one cycle. The
+subscribe figure includes the offer lookup, which the offer controller answers
+within five cycles of taking it. The waits depend on the other work of the two
+controllers. The offer controller takes no request while it completes the
+engine's previous one, which can take eight kick-out moves and an OFFER_FAIL
+report, or while an aging clear of its own waits. The pinhole controller takes
+no learned request while it executes the previous one, a static request or a
+stash move, or while a static request waits. For example, a message of 2,048
+bytes with 15 endpoint options and 112 subscribe entries, each of which
+references all 15 options in both runs, takes at most 51,663 cycles (413 us)
+before waits are added.
 
 Message header
 --------------
@@ -791,10 +834,11 @@ This check applies to entries of all types.
      -
      - Nothing changes.
 
-Runs are taken in order, run 1 first. A subscribe that finds no live offer or
-a different major version changes nothing and is not counted. A second
-subscribe for the same key refreshes the pinhole, so the later expiry wins. A
-second offer for the same offer key overwrites the first.
+Runs are taken in order, run 1 first. The SD engine reads ``now`` when it
+processes the entry, for the expiry and for the offer's liveness. A subscribe
+that finds no live offer or a different major version changes nothing and is
+not counted. A second subscribe for the same key refreshes the pinhole, so the
+later expiry wins. A second offer for the same offer key overwrites the first.
 
 A pinhole learned from an SD frame takes effect when the controller writes it.
 Frames that reach the lookup before then take the default policy. Pinholes
@@ -805,9 +849,11 @@ the function, not a fault.
 Configuration frames
 ====================
 
-A frame of class CONFIG that arrived on port 10 is decoded. CONFIG frames from
-other ports are denied and otherwise ignored, and they get no report. A frame
-with EtherType 0x88B5 that is shorter than L3 is TRUNCATED and is not decoded.
+A frame of class CONFIG that arrived on port 10 is decoded. It is decoded once
+its first L3+20 bytes are in, or at its last beat when it is shorter, and its
+report may leave before its last beat. CONFIG frames from other ports are
+denied and otherwise ignored, and they get no report. A frame with EtherType
+0x88B5 that is shorter than L3 is TRUNCATED and is not decoded.
 
 The payload starts at L3 (byte 14, or 18 with a tag). Multi-byte operands are
 big-endian.
@@ -910,26 +956,30 @@ status 0, READ_COUNTER included.
      - SET_PRESCALER
 
 The default policy applies per frame as described in Classes and verdicts. The
-clamp applies from the next expiry that the SD engine computes, and the divisor
-from the next prescaler tick. A static add or delete takes effect when the
-pinhole controller executes it, in order with its other requests. Its ACK is
-sent when the controller accepts the request, not when it has executed it. No
-order is guaranteed between the change and frames that are already on the tap,
-and the testbench waits 100 cycles after the ACK before it relies on the
-change.
+clamp applies from the next expiry that the SD engine computes. The prescaler
+loads a new divisor at its next tick or restart, so the interval then running
+keeps the old divisor. A static add or delete takes effect when the pinhole
+controller executes it, in order with its other requests. Its ACK is sent when
+the controller accepts the request, not when it has executed it. No order is
+guaranteed between the change and frames that are already on the tap, and
+frames whose first beat transfers 100 cycles or more after the ACK leaves see
+the change.
 
 Report messages
 ===============
 
 A report message is one to three 64-bit words, and ``report_tlast`` marks its
 last word. The words of a message leave back to back, not interleaved with
-another message. Messages wait in a report queue of four messages, and up to
-three words of earlier messages can wait beyond it in the output stage. A
-message that finds the queue full is dropped whole and counted in
-REPORT_DROP. The event behind a dropped message is still counted in its own
-counter. Every queued word leaves exactly once and in order, whatever
-``report_tready`` does. When two sources raise messages in the same cycle,
-their order in the queue is free. The ACK of a static add always comes before
+another message, and ``report_tvalid`` stays high from the first word of a
+message to its last. Messages wait in a report queue of four messages, and up
+to three words of earlier messages can wait beyond it in the output stage. An
+event message (PH_FAIL, OFFER_FAIL, TIME_STEP or TIME_LOST) that finds the
+queue full is dropped whole and counted in REPORT_DROP. The event behind a
+dropped message is still counted in its own counter. A configuration answer is
+never dropped. It waits, and the tap stops as described under Tap. Every
+queued word leaves exactly once and in order, whatever ``report_tready`` does.
+When two sources raise messages in the same cycle, their order in the queue is
+free. The ACK of a static add always comes before
 any PH_FAIL report that the add causes.
 
 .. list-table::
@@ -1028,13 +1078,14 @@ to 0.
      - Configuration frames with status 0
    * - 15
      - REPORT_DROP
-     - Report messages dropped at a full queue
+     - Event messages dropped at a full queue
 
 The four verdict counters count when a verdict enters the verdict queue, which
-can be before it leaves on the verdict port. A READ_COUNTER value is the count
-at one cycle between the decode of its frame and its report. Whether events in
-the cycle of a clear are counted is free, and this includes the CONFIG count of
-the CLEAR_COUNTERS frame itself and of a READ_COUNTER frame that reads CONFIG.
+can be before it leaves on the verdict port. SD_MSG and SD_DROP count a frame
+by the tenth cycle after its last beat. A READ_COUNTER value is the count at one
+cycle between the decode of its frame and its report. Whether events in the
+cycle of a clear are counted is free, and this includes the CONFIG count of the
+CLEAR_COUNTERS frame itself and of a READ_COUNTER frame that reads CONFIG.
 
 Resets
 ======
@@ -1081,6 +1132,9 @@ While ``scan_en`` is high, the internal reset of each domain follows its reset
 pin through a multiplexer in the reset synchronizer, so that shifting a
 pattern through the synchronizer flops never resets the chains. Entering or
 leaving shift mode leaves the state undefined, and a core reset must follow.
+The time-base domain needs no reset, because its registers reload at every
+``clk_tb`` edge. They hold defined values two ``clk_tb`` edges after shift
+ends.
 
 Where requests meet
 ===================
@@ -1122,7 +1176,8 @@ Where requests meet
        falls before it can overflow.
    * - Report backpressure
      - The report queue absorbs four messages behind the words already in the
-       output stage. Further messages are dropped whole and counted in
-       REPORT_DROP.
+       output stage. Further event messages are dropped whole and counted in
+       REPORT_DROP. A configuration answer is never dropped. It waits, and the
+       tap stops as described under Tap.
    * - Counter events and a counter read or clear
      - Free within the cycle of the read or clear, as stated under Counters.

@@ -1727,6 +1727,15 @@ word and counter against the model. A run is chosen with the plusarg
        PH_FAIL), and an expired entry in hand at a full stash is dropped
        without a report. Stash entries deleted one at a time, with lookups of
        the others after each delete.
+   * - ``own_key_drop``
+     - After ``stash_expiry``: the request's own key dropped at the chain
+       bound counts PH_FAIL and not PH_INSERT.
+   * - ``other_key_drop``
+     - After ``kickout``: a path entry dropped at the chain bound after the
+       request was written counts PH_INSERT and PH_FAIL.
+   * - ``report_stall``
+     - After ``backpressure``: configuration answers under a held report
+       stream stop the tap, none is dropped, and all leave in order.
 
 The other checks are these:
 
@@ -1803,20 +1812,9 @@ the apply edge, as the controller's registered views do, so an expiry in the
 one cycle between that view and the drop is not counted against the first
 invariant.
 
-Releases 1.0 to 1.2 keep one deviation, and the models leave the event
-counters out, so they do not check it. When a request's own key comes back
-into the hand and is dropped at the chain bound, the controller counts
-PH_INSERT as well as PH_FAIL, where the specification counts PH_FAIL only. The
-bench case ``own_key_drop`` provokes it. The request and a resident learned
-entry share a home row whose other homes are static, so the two swap in that
-row until the sixteenth move drops the request's own key at a full stash. The
-PH_FAIL report carries that key as specified, and PH_INSERT then reads 1 where
-the specification gives 0. Its keys come from
-``tests/cases/own_key_drop_keys.py``. On release 1.2's RTL the case fails and
-is run by hand only (``tb/run_bench.sh own_key_drop``). Release 1.3 fixes the
-controller by an ECO (section ECO for the PH_INSERT rule), and its bench runs
-``own_key_drop`` after ``stash_expiry`` in one run (``+then=own_key_drop``),
-since the sign-off command takes at most twelve runs.
+Releases 1.0 to 1.2 count PH_INSERT as well as PH_FAIL when a request's own
+key is dropped at the chain bound, and ``own_key_drop`` fails on them. The
+models leave the event counters out, so they do not check this rule.
 
 * The sign-off command runs the testbench on the RTL and the netlists with
   coverage and mutants, and it checks equivalence, the clock crossing, timing
@@ -1864,62 +1862,27 @@ reading, are kept here until a test answers them:
 * The four-state simulation reads the synthesized netlist, because Icarus
   cannot read one construct of the configuration unit.
 
-ECO for the PH_INSERT rule (release 1.3)
-========================================
+Release 1.3
+===========
 
-Releases 1.0 to 1.2 count PH_INSERT beside PH_FAIL when a request's own key
-is dropped at the chain bound, where the specification (Insertion and
-refresh) counts PH_FAIL only. Chip integration holds release 1.2's views, so
-the fix is made as a functional ECO on release 1.2's final database. The
-frozen RTL and scripts are left as they are and still rebuild release 1.2.
-The change lives in ``eco/``.
+Release 1.3 brings two rules of the interface specification into the RTL: the
+PH_INSERT count of a kick-out chain, and configuration answers under report
+backpressure. It is laid out afresh from its RTL on the frozen outline with the
+frozen flow, and signed off with ``signoff/lochan_fw.toml``.
 
-Cause
------
+PH_INSERT at the end of a chain
+-------------------------------
 
-The controller counts PH_INSERT at the apply edge of the first step whenever
-that step writes the request key (``plan_insert_q``). When both homes are
-live, that first write displaces a victim and starts a kick-out chain, and
-the count is then made before the chain's outcome is known. If the request
-key later comes back into the hand and is still there at the sixteenth move,
-it is dropped with a PH_FAIL report, and PH_INSERT has already been counted.
-The controller also keeps no record of where the request key is once it has
-been displaced, so the drop cannot tell the request key from any other entry.
+A first step that writes the request key into a live home displaces a victim
+and starts a kick-out chain, so the count waits for the chain's outcome. If
+the request key comes back into the hand and is dropped at the sixteenth move,
+only PH_FAIL counts (Insertion and refresh).
 
-RTL change
-----------
-
-The patch ``eco/ph_insert_own_key.patch`` changes ``lochan_ph_ctrl.sv`` in two
-places and adds ``own_key_drop`` to the bench runs. The sign-off command takes
-at most twelve runs, so the testbench now accepts a second program with
-``+then=NAME``, which runs after both resets as a run of its own, and the
-``stash_expiry`` run becomes ``+test=stash_expiry +then=own_key_drop``. On
-release 1.2's controller that run fails in its second part, on PH_INSERT read
-as 1.
-
-A second directed case, ``other_key_drop``, follows ``kickout``
-(``+test=kickout +then=other_key_drop``, keys from
-``tests/cases/other_key_drop_keys.py``). Five learned entries form a path of
-homes from the request's way 0 row to the static way 1 wall, and a twin shares
-both homes with the request. The chain runs out along the path and back,
-writes the request into its way 1 home over the twin at move 11, and runs the
-path again, so that moves 3, 5, 6, 8, 13 and 15 write the request's way at
-other rows. After move 16 the last path entry is dropped at the full stash,
-and PH_INSERT and PH_FAIL both read 1. The case passes on release 1.2's
-controller as well, since there the count at the first move is right.
-
-Five hand mutations of the new logic were run against the bench: the row
-compare of ``move_takes_own`` removed, the take never made, the end of a chain
-in a free row never counted, the first move's place never recorded, and the
-own-key test of the drop removed. Each fails a run (``other_key_drop``,
-``own_key_drop`` or ``kickout``). Without ``other_key_drop`` the first of them
-survived every run.
-
-* A first step that writes the key and reads on (``plan_next_read_q``) no
-  longer counts. The chain counts PH_INSERT when it ends: at a move into a
-  row that is not live (``HAND_CLEAR``), at a stash placement, or at a drop
-  at the bound (a PH_FAIL report taken or an expired entry discarded) unless
-  the entry dropped is the request key.
+* A first step that writes the key and reads on (``plan_next_read_q``) does
+  not count. The chain counts PH_INSERT when it ends: at a move into a row
+  that is not live (``HAND_CLEAR``), at a stash placement, or at a drop at the
+  bound (a PH_FAIL report taken or an expired entry discarded) unless the
+  entry dropped is the request key.
 * The request key is followed through the chain. Every move takes into the
   hand the entry at the row that it writes, and the port registers hold that
   way and row at the apply edge. The first move records the row of the
@@ -1928,173 +1891,50 @@ survived every run.
   new row.
 
 Following the key needs eleven bits: one for "the request key is in the
-hand", one for its way and nine for its row. The controller already has a
-16-bit register that a chain leaves idle after its first step:
-``stash_hit_remaining_q`` holds the remaining time of a stash entry that a
-refresh hits, and it is read only at the apply edge of that first step. That
-register now loads its stash value only at a first step, and its low eleven
-bits hold the request key's place during a chain. No register is added, so
-the scan chains and the clock tree stay as they are. A new register would
-have added a sink to a gated clock leaf that is already at the kit's fanout
-limit of eight, and a flop to a scan chain.
+hand", one for its way and nine for its row. They live in the low bits of
+``stash_hit_remaining_q``, which holds the remaining time of a stash entry that
+a refresh hits and is read only at the apply edge of a chain's first step. It
+loads its stash value only at a first step. No register is added, because a
+new one would add a sink to a gated clock leaf that is already at the kit's
+fanout limit of eight.
 
-The reference model already counts as the specification does: it adds
-PH_INSERT only when the failed entry is not the request key, and not when the
-request key itself aged out (``pinhole_insert`` in ``model/lochan_model.py``),
-and ``tests/cases/own_key_drop_keys.py`` checks its counters. It needed no
-change. The two Murphi models were read as well. They model the table's
-content and ownership and leave the event counters out, so they need no
-change either.
+The bench covers the rule with ``own_key_drop`` (the request and a resident
+learned entry swap in one home row until the sixteenth move drops the
+request's own key at a full stash) and ``other_key_drop`` (a path of five
+learned entries and a twin, so that the request is written at move 11 and a
+path entry is dropped after move 16). Their keys come from
+``tests/cases/own_key_drop_keys.py`` and ``tests/cases/other_key_drop_keys.py``.
+The sign-off command takes at most twelve runs, so the testbench accepts a
+second program with ``+then=NAME``, which runs after both resets as a run of
+its own. Five hand mutations of the new logic (the row compare of
+``move_takes_own`` removed, the take never made, the end of a chain in a free
+row never counted, the first move's place never recorded, the own-key test of
+the drop removed) each fail one of ``other_key_drop``, ``own_key_drop`` and
+``kickout``.
 
-Netlist change
---------------
+Configuration answers under report backpressure
+-----------------------------------------------
 
-Resynthesis of the patched copy with the frozen synthesis script gives
-exactly the same 8,102 registers and the same state encodings as release
-1.2's synthesis, and 37,642 cells against 37,247. ABC maps the whole netlist
-afresh, so that difference is not the change. The change to release 1.2's
-final netlist is written as its own small module, ``eco/own_key_logic.sv``,
-mapped by Yosys with the frozen library settings
-(``eco/own_key_logic.tcl``), and applied by ``eco/own_key_edit.tcl``. Its
-inputs are register outputs of the controller, the top's ``slot_q``, and two
-next-state nets that the frozen netlist already has: that of
-``stash_hit_remaining_q`` (its stash value) and that of ``evt_fail_q`` (a
-PH_FAIL report taken). Its outputs drive the data pins of the seventeen
-changed registers, ``stash_hit_remaining_q[15:0]`` and ``evt_insert_q``.
+The configuration unit keeps the answers of decoded frames in an order queue
+of eight. The report queue grants an answer ahead of every event message, but
+only while it has a free place (``cfg_msg_ready`` is the queue's not-full), so
+an answer is never dropped. While more than three answers wait,
+``config_space`` holds the tap, which leaves room for the five frames that can
+still arrive. Event messages that find the queue full are dropped and counted
+in REPORT_DROP. The stats clock stays on while an answer
+waits, and the assertion ``a_answer_kept`` in the report unit checks that a
+granted answer enters the queue. The bench run ``report_stall``
+(``+test=backpressure +then=report_stall``) holds ``report_tready`` low while
+ten SET_POLICY frames arrive from port 10, checks that the tap stops, and
+after the release reads every ACK in order and REPORT_DROP as 0.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+ECO scripts for release 1.2
+---------------------------
 
-   * - Item
-     - Count
-   * - Cells added
-     - 85: 34 mux2, 14 inverters, 4 xnor2, and 33 other gates
-       (``own_key_logic_stat.txt`` in the ECO's build folder)
-   * - Cells removed
-     - 2, the frozen next-state logic of ``evt_insert_q``, which then drives
-       nothing and is swept
-   * - Registers added or moved
-     - none
-   * - Nets
-     - 85 new nets, and 82 existing nets that gain a load (register outputs
-       and the two next-state nets), plus the inputs of the two swept cells
-
-The one-hot bits of ``plan_hand_q`` are taken from the synthesis log's
-recoding (``HAND_VICTIM``, ``HAND_CLEAR`` and ``HAND_ENTRY`` on bits 1, 2
-and 3, with the ``HAND_KEEP`` bit swept). The equivalence proof of the
-ECO's configuration checks that mapping with every other point, and in run 19
-it passed (6 of 6 items), as did the comparison with the patched RTL.
-
-The ECO stage (``eco/own_key.tcl``) reads release 1.2's ``final.odb``, takes
-out the fill, applies the change and places each new cell at the mean place
-of the pins that it connects to. Only the new cells are legalized, every
-other cell is locked. The nets of the new cells and the inputs of the swept
-cells lose their wires, the fill is put back, and the held route (below)
-routes those nets alone; the antenna session of the frozen flow follows. The timing session
-(``eco/own_key_timing.tcl``) reads the extraction, and a changed register
-whose data pin misses the hold margin of 0.08 ns at the fast corner gets a
-delay cell in front of it. Nothing else is repaired. The frozen final stage
-then writes the database, the netlist and the pictures, and the GDS and views
-are written as for release 1.2.
-
-Held route
-----------
-
-In run 19 the whole-block detailed route of the ECO rerouted about 100
-neighbouring nets besides the 178 that the change needs, two clock leaf nets
-among them, and the goal ``nets_rerouted`` (190) failed at 278. From run 20
-the change's nets are routed while every other wire is held
-(``eco/held_route.py``, after the ECO items of the sign-off command's help on
-closing):
-
-#. ``eco/own_key.tcl`` writes the placed database and its DEF, in which the
-   change's nets have no wire, and the lists of those nets and of the new
-   cells.
-#. A scratch design is read from the DEF. Every other net with a wire becomes
-   a special net, its wire turned into special shapes of the same geometry
-   (decoded from the database's own wire encoding), so that the routers route
-   around it and never move it.
-#. Each new cell moves, where it must, to the nearest free place within 40 um
-   and six rows in which no held Metal1 shape lies under it and the held
-   Metal2 leaves every signal pin wholly clear for a Via1 pad with the
-   layer's spacing. Held Metal2 wires over a filled site made the first held
-   route of run 20 end with about 230 shorts and spacing misses at the new
-   cells' pins; a held Metal1 wire under a new cell is a short that the router
-   does not report, since both are fixed. In run 20, 70 of the 93 new cells
-   moved, the largest by 58.7 um.
-#. The global and detailed routers (ten rounds) route the change's nets; an
-   antenna violation gets a diode with the same placement rule and a route
-   again.
-#. The router's last markers name held neighbours. It reads a held wire as
-   separate pieces, so most of them are not misses of the kit's deck: in run 20
-   the kit's DRC tables on windows round 31 markers (``eco/marker_drc.py``)
-   found two real spacing misses. A marker is taken as real where a routed
-   shape and a held shape on its layer overlap or stand closer than the layer's
-   spacing; those held nets are routed again with the change in a second pass.
-#. The routed wires, the moved cells, any diode and the fill are copied by name
-   into the placed database. The copy is checked shape for shape, and every
-   pin of each routed net must be reached by its wire
-   (``eco/held_route_test.py`` shows both checks failing on bad inputs).
-
-Every other net keeps its wire exactly, so ``nets_rerouted`` counts the
-change's 178 nets, the two removed ones and the held nets of the second pass.
-
-Why not a metal-only ECO
-------------------------
-
-A metal-only ECO rewires spare cells and leaves the base layers alone.
-Release 1.2 has no spare cells, and the change needs 85 new gates, so it is a
-functional ECO that places new cells in free sites. On release 1.2's final
-database (rebuilt in run 19), ``eco/free_sites.tcl`` counts 1,507 sites under
-fill within 20 um of the 17 changed registers and 5,765 within 50 um, against
-the 603 sites that the 85 cells need. Most of the change's cells sit between
-its source registers, which spread over about 400 um of the pinhole
-controller, so they are placed by their pins rather than in one window.
-
-Bounds for the ECO's sign-off
------------------------------
-
-The ECO's configuration (``signoff/lochan_fw_eco.toml``) keeps ports, pins,
-pin order, outline, clock tree and placement of release 1.2's final database.
-Its only exceptions are the two swept cells. Fill cells are not counted by
-the placement check. Its goals follow from the change:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 15 55
-
-   * - Figure
-     - Bound
-     - Derivation
-   * - ``cells_added``
-     - 102
-     - 85 gates and at most one hold delay cell for each of the 17 changed
-       registers. Run 19 needed no delay cell, but 8 fanout buffers and one
-       antenna diode (94 cells, see below)
-   * - ``cells_removed``
-     - 2
-     - the swept next-state logic of ``evt_insert_q``
-   * - ``cells_resized``, ``cells_moved``
-     - 0
-     - only new cells are legalized
-   * - ``nets_rerouted``
-     - 190
-     - 85 new nets, 82 nets that gain a load, up to 6 inputs of the swept
-       cells and up to 17 nets split by a delay cell
-
-The first routed ECO of run 19 broke the kit's fanout limit of eight on five
-pins (sign-off's ``electrical`` check). The mapped change drives 16 and 10
-loads from two of its own gates and adds 9 loads to ``port_write_q[1]``, and
-``slot_q[1]`` and ``stash_valid_q[3]`` already drove eight loads each. The
-stage now buffers every net of the change over the limit after the new cells
-are legalized: the change's own loads in groups of up to eight by place, then
-the nearest other loads until the driver is within the limit. That takes 8
-``sg13g2_buf_2`` cells, and one existing load
-(``u_ph_ctrl.stash_row_q[510]_reg`` on ``stash_valid_q[3]``) now sits behind
-a buffer. The antenna session added one
-diode. The goals were set before the first run and were not changed. With the
-buffers the change needs 93 new nets and 85 existing ones (the 82 that gain a
-load and the inputs and loads that lose a pin), and two nets are removed: 180
-within the bound of 190, which leaves 10 for the held route's second pass and
-for delay cells.
+The PH_INSERT change alone was also made as a functional ECO on release 1.2's
+final database, with the change's nets routed while every other wire was held.
+Its scripts, patch and configuration stay in ``eco/`` (``eco/eco.mk``,
+``eco/lochan_fw_eco.toml``, ``eco/held_route.py``) and run at commit
+``ac708cd``, whose Makefile includes ``eco/eco.mk``. The RTL now holds the
+patch, so make and CI no longer build them. The method and its figures are in
+the run records of runs 19 and 20.

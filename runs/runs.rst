@@ -262,3 +262,14 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - clean (2,959 and 2,650 s); 0 router markers
      - 52.8% (sign-off)
      - ``19_eco_release_1_3.rst``
+   * - 20
+     - as run 19
+     - the PH_INSERT ECO again on run 19's rebuild of release 1.2, with the held route (d7f7a98): 180 nets routed where run 19 rerouted 278, no clock net changed; ECO sign-off SIGNOFF PASS (31 passed, nets_rerouted 182 against 190), run without ``--record``
+     - 37,642 (patched copy, sign-off's count)
+     - +0.222 (sign-off)
+     - 0 (sign-off)
+     - all hold checks pass (sign-off), worst +0.109 (func and shift, fast)
+     - 0
+     - clean (2,820 s); 29 held-route markers, none a miss of the kit's tables
+     - 52.8% (sign-off)
+     - ``20_held_route.rst``

@@ -124,7 +124,7 @@ puts [format "scan chains' first registers: %d, worst hold %.3f ns, repaired to 
 
 if {$setup_before < $::env(GRT_SETUP_MARGIN) || $hold_before < $::env(GRT_HOLD_MARGIN) || $scan_tight < $::env(GRT_HOLD_MARGIN)} {
   global_route -start_incremental -allow_congestion
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_port_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
   repair_hold $::env(GRT_HOLD_MARGIN)
   # Without -allow_congestion here the incremental route ended in GRT-0116 (runs 7 and 8).

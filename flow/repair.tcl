@@ -45,6 +45,20 @@ proc repair_hold {margin} {
   }
 }
 
+# Design repair may also buffer a port's own net in front of the port's buffer, and stops with
+# RSZ-3006 where that buffer is dont_touch: tap_tready in run 21, whose tap_ready_q register
+# was placed 600 um from its pin. The mark is taken off for the repair in the same way.
+proc repair_port_design {args} {
+  set port_buffers [get_cells -quiet port_buffer_*]
+  if {[llength $port_buffers]} {
+    unset_dont_touch $port_buffers
+  }
+  repair_design {*}$args
+  if {[llength $port_buffers]} {
+    set_dont_touch $port_buffers
+  }
+}
+
 # A diode needs a free site, so the fill is taken out around each repair and put back, and the
 # changed nets are routed again.
 proc repair_routed_antennas {route_args report_prefix} {

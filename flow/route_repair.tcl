@@ -324,7 +324,7 @@ set_max_transition 1.5 [current_design]
 # is repaired with the port left free, as at placement (run 10's sign-off found its flops' SCE
 # pins at a 2.6 ns slope).
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_port_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 # Hold repair may need a buffer on a port's own net, in front of the port's buffer, and stops

@@ -9,21 +9,14 @@ sends its report stream from the north edge to the CPU port across the die.
 The behaviour at the ports is specified in the Lochan-FW interface
 specification, and the structure, floorplan and budgets in the Lochan-FW plan.
 
-These notes are for release 1.3, which is release 1.2's routed database with
-one functional ECO in the pinhole controller (see Changes from release 1.2).
-The rules in these notes are those of release 1.2, because the ECO changes no
-port, pin, constraint or scan chain. The measured figures are from run 19, and
-every table that holds them says so. Run 19 rebuilt release 1.2 from commit
-dbcc179 and then applied the ECO to that database. The pin, clock, port and
-scan figures are written by ``make handoff`` from the ECO's routed database
-(see Hand-off views), and the clock tree checks are the flow's own checks on
-it.
-
-Where a figure comes from sign-off (power, IR drop, port register skew and the
-setup slack of the gate enables), it is from the sign-off run of the ECO's
-configuration in run 19. That run passed every check but one goal of the ECO
-itself (the count of rerouted nets, see Changes from release 1.2), so release
-1.3 is not yet signed off.
+The rules in these notes hold for releases 1.2 and 1.3, which have the same
+ports, pins, outline, constraints and clock structure. Release 1.3 changes two
+behaviours (see Changes from release 1.2) and is laid out afresh from its RTL.
+The measured figures are from run 19, release 1.2's database with the
+PH_INSERT change applied as an ECO, and every table that holds them says so.
+Release 1.3's own figures replace them once its sign-off run has ended. The
+pin, clock, port and scan figures are written by ``make handoff`` (see Hand-off
+views), and the clock tree checks are the flow's own checks.
 
 Outline and pins
 ================

@@ -12,11 +12,11 @@ specification, and the structure, floorplan and budgets in the Lochan-FW plan.
 The rules in these notes hold for releases 1.2 and 1.3, which have the same
 ports, pins, outline, constraints and clock structure. Release 1.3 changes two
 behaviours (see Changes from release 1.2) and is laid out afresh from its RTL.
-The measured figures are from run 19, release 1.2's database with the
-PH_INSERT change applied as an ECO, and every table that holds them says so.
-Release 1.3's own figures replace them once its sign-off run has ended. The
-pin, clock, port and scan figures are written by ``make handoff`` (see Hand-off
-views), and the clock tree checks are the flow's own checks.
+The measured figures are from run 22, release 1.3 at commit 736cf80, and
+every table that holds them says so. The pin, clock, port and scan figures are
+written by ``make handoff`` (see Hand-off views) and by the flow's own clock
+checks on run 22's database. The sign-off figures come from run 22's sign-off
+run.
 
 Outline and pins
 ================
@@ -32,7 +32,7 @@ Metal3, north and south pins on Metal2. In each group the pins are sorted by
 name, with bus bits in index order, and they run from south to north on the
 west edge and from west to east on the north and south edges.
 
-.. list-table:: Pins, run 19, release 1.3 (die coordinates, pin centres)
+.. list-table:: Pins, run 22, release 1.3 (die coordinates, pin centres)
    :header-rows: 1
    :widths: 22 9 10 8 31 20
 
@@ -85,6 +85,8 @@ west edge and from west to east on the north and south edges.
      - ``scan_en`` to ``scan_out[7]``
      - x = 300.00 to 453.60, 9.60
 
+Every pin of run 22 has the same centre as in release 1.2.
+
 The floorplan keeps ``clk_core`` within 60 um of the
 south-west corner, the tap pins beside the parser at the middle of the west
 edge, and the report pins over the logic column. The report pins must stay
@@ -126,7 +128,7 @@ clock pins are planned 0.80 ns before the registers that capture their read
 data. The chip sees the tree only through the block's latency, which the
 Liberty model carries.
 
-.. list-table:: Clock arrival from the clock pin, run 19, release 1.3
+.. list-table:: Clock arrival from the clock pin, run 22, release 1.3
    :header-rows: 1
    :widths: 52 24 24
 
@@ -135,32 +137,32 @@ Liberty model carries.
      - Fast (ns)
    * - Mean over the ``clk_core`` registers, midway between early and late
        (the reference of the port budgets)
-     - 2.412
-     - 1.069
+     - 2.432
+     - 1.077
    * - Mean over the ``clk_tb`` registers, as above
-     - 2.375
-     - 1.015
+     - 2.374
+     - 1.014
    * - Registers at the tap inputs and ``tap_tready``, late
-     - 2.510 to 2.596
-     - 1.112 to 1.139
+     - 2.447 to 2.607
+     - 1.086 to 1.165
    * - Registers at the verdict ports, late
-     - 2.429 to 2.589
-     - 1.063 to 1.128
+     - 2.418 to 2.549
+     - 1.063 to 1.121
    * - Registers at the report ports, late
-     - 2.524 to 2.589
-     - 1.126 to 1.143
+     - 2.570 to 2.588
+     - 1.140 to 1.156
    * - Registers at ``tb_seconds``, late
-     - 2.507 to 2.515
-     - 1.073 to 1.078
+     - 2.508 to 2.512
+     - 1.072 to 1.075
    * - SRAM clock pins, late
-     - 1.708 to 1.827
+     - 1.722 to 1.828
      - not measured
    * - Every ``clk_core`` register, late (insertion limit 3.0 ns at slow)
-     - 2.392 to 2.692
+     - 2.355 to 2.842
      - not measured
    * - Model clock tree path of ``clk_core``, minimum and maximum
-     - 1.549, 2.534
-     - 0.710, 1.172
+     - 1.575, 2.648
+     - 0.698, 1.207
 
 Late arrivals include the 5% derate of the constraints. The figures come from
 the trunk table below and from the port reports of the hand-off
@@ -169,12 +171,11 @@ its own mean over the same registers. In run 19 it read 2.414 ns for
 ``clk_core`` at the slow corner.
 
 The clock checks of the flow (``make clock-checks`` and
-``make gate-enables``, and ``make eco-clock-checks`` and
-``make eco-gate-enables`` on the ECO's database) read the routed block at the
-slow corner with extracted parasitics and the 5% derate. The gate enable
-check reads sign-off's extraction.
+``make gate-enables``) read the routed block at the slow corner with extracted
+parasitics and the 5% derate. The gate enable check reads sign-off's
+extraction.
 
-.. list-table:: Clock tree checks, run 19, release 1.3
+.. list-table:: Clock tree checks, run 22, release 1.3
    :header-rows: 1
    :widths: 52 24 24
 
@@ -182,16 +183,16 @@ check reads sign-off's extraction.
      - Result
      - Limit
    * - Insertion delay, worst ``clk_core`` sink with the SRAM clock pins
-     - 2.692 ns
+     - 2.842 ns
      - 3.0 ns
    * - Skew over the 8,083 ``clk_core`` registers
-     - 0.300 ns
+     - 0.487 ns
      - 0.6 ns
    * - ``clk_core`` flops behind the six regional gates
      - 91.8%
      - at least 75%
    * - Regional gate latency against the trunk plan, worst
-     - 81 ps early (``u_gate_offer``)
+     - 124 ps late (``u_gate_offer``)
      - 150 ps
    * - Setup slack of the gate enables, worst
      - +3.094 ns (``u_gate_sd``)
@@ -210,7 +211,7 @@ each regional gate and SRAM clock pin, and the specification's limit is 150 ps
 between a gate's target and its routed latency. The table is written by
 ``flow/trunk_table.tcl`` into ``trunk_table.rst`` of the hand-off folder.
 
-.. list-table:: Trunk plan (sixth version) against run 19, release 1.3, slow
+.. list-table:: Trunk plan (sixth version) against run 22, release 1.3, slow
    corner, extracted parasitics, late arrival with the 5% derate
    :header-rows: 1
 
@@ -220,72 +221,72 @@ between a gate's target and its routed latency. The table is written by
      - Difference (ns)
    * - ``u_gate_lookup``
      - 0.65
-     - 0.590
-     - -0.060
+     - 0.579
+     - -0.071
    * - ``u_gate_parse``
      - 0.72
-     - 0.679
-     - -0.041
+     - 0.641
+     - -0.079
    * - ``u_gate_insert``
      - 0.67
-     - 0.633
-     - -0.037
+     - 0.614
+     - -0.056
    * - ``u_gate_sd``
      - 0.99
-     - 0.911
-     - -0.079
+     - 1.046
+     - +0.056
    * - ``u_gate_offer``
      - 0.81
-     - 0.729
-     - -0.081
+     - 0.934
+     - +0.124
    * - ``u_gate_stats``
      - 0.72
-     - 0.676
-     - -0.044
+     - 0.640
+     - -0.080
    * - ``u_ph_way0.u_sram.u_macro_low/A_CLK``
-     - 1.75
-     - 1.750
-     - +0.000
-   * - ``u_ph_way0.u_sram.u_macro_high/A_CLK``
-     - 1.75
-     - 1.723
-     - -0.027
-   * - ``u_ph_way1.u_sram.u_macro_low/A_CLK``
-     - 1.75
-     - 1.757
-     - +0.007
-   * - ``u_ph_way1.u_sram.u_macro_high/A_CLK``
      - 1.75
      - 1.722
      - -0.028
+   * - ``u_ph_way0.u_sram.u_macro_high/A_CLK``
+     - 1.75
+     - 1.777
+     - +0.027
+   * - ``u_ph_way1.u_sram.u_macro_low/A_CLK``
+     - 1.75
+     - 1.729
+     - -0.021
+   * - ``u_ph_way1.u_sram.u_macro_high/A_CLK``
+     - 1.75
+     - 1.798
+     - +0.048
    * - ``u_offer.g_way[0].u_way.u_memory.u_macro_low/A_CLK``
      - 1.75
-     - 1.764
-     - +0.014
+     - 1.828
+     - +0.078
    * - ``u_offer.g_way[0].u_way.u_memory.u_macro_high/A_CLK``
      - 1.75
-     - 1.827
-     - +0.077
+     - 1.792
+     - +0.042
    * - ``u_offer.g_way[1].u_way.u_memory.u_macro_low/A_CLK``
+     - 1.75
+     - 1.739
+     - -0.011
+   * - ``u_offer.g_way[1].u_way.u_memory.u_macro_high/A_CLK``
+     - 1.75
+     - 1.778
+     - +0.028
+   * - ``u_sd.u_buffer.u_macro_low/A_CLK``
+     - 1.75
+     - 1.756
+     - +0.006
+   * - ``u_sd.u_buffer.u_macro_high/A_CLK``
      - 1.75
      - 1.757
      - +0.007
-   * - ``u_offer.g_way[1].u_way.u_memory.u_macro_high/A_CLK``
-     - 1.75
-     - 1.818
-     - +0.068
-   * - ``u_sd.u_buffer.u_macro_low/A_CLK``
-     - 1.75
-     - 1.708
-     - -0.042
-   * - ``u_sd.u_buffer.u_macro_high/A_CLK``
-     - 1.75
-     - 1.709
-     - -0.041
    * - Registers, mean of 8083
      - 2.55
-     - 2.566 (2.392 to 2.692)
-     - +0.016
+     - 2.588 (2.355 to 2.842)
+     - +0.038
 
 Port timing
 ===========
@@ -315,7 +316,7 @@ the hand-off (``reports/ports_slow.txt`` and ``reports/ports_fast.txt``). Setup
 and hold are against the clock at the block's clock pin. Clock-to-output is
 taken at the 10 fF load of the constraints.
 
-.. list-table:: Port budgets and the timing model, run 19, release 1.3
+.. list-table:: Port budgets and the timing model, run 22, release 1.3
    :header-rows: 1
    :widths: 28 10 10 13 13 13 13
 
@@ -329,71 +330,71 @@ taken at the 10 fF load of the constraints.
    * - ``tap_*`` inputs
      - clk_core
      - 3.2
-     - setup -0.925
-     - setup -0.498
-     - 1.584
-     - 0.714
+     - setup -0.935
+     - setup -0.489
+     - 1.616
+     - 0.733
    * - ``tap_tready``
      - clk_core
      - 3.2
-     - 3.340
-     - 1.424
+     - 3.216
+     - 1.419
      -
      -
    * - ``verdict_ready``
      - clk_core
      - 3.6
-     - setup 0.555
-     - setup 0.127
-     - 1.531
-     - 0.724
+     - setup 0.378
+     - setup 0.059
+     - 1.584
+     - 0.737
    * - ``verdict_*`` outputs
      - clk_core
      - 3.6
-     - 3.331
-     - 1.398
+     - 3.458
+     - 1.440
      -
      -
    * - ``report_tready``
      - clk_core
      - 4.4
-     - setup 0.222
-     - setup -0.020
-     - 1.262
-     - 0.582
+     - setup 0.125
+     - setup -0.044
+     - 1.252
+     - 0.585
    * - ``report_*`` outputs
      - clk_core
      - 4.4
-     - 3.603
-     - 1.563
+     - 3.585
+     - 1.564
      -
      -
    * - ``tb_seconds``
      - clk_tb
      - 16.0
-     - setup -1.260
-     - setup -0.574
-     - 1.543
-     - 0.671
+     - setup -1.255
+     - setup -0.573
+     - 1.545
+     - 0.670
    * - ``rst_core_n``, ``rst_tb_n``
      - own clock
      - 4.0
-     - setup -0.764
-     - setup -0.341
+     - setup -0.760
+     - setup -0.337
      - none
      - none
    * - ``scan_in`` in ``func``
      - clk_core, clk_tb for ``scan_in[0]``
      - 4.0
-     - setup -0.541
-     - setup -0.336
-     - 1.525
-     - 0.665
+     - setup -0.690
+     - setup -0.382
+     - 1.892
+     - 0.854
    * - ``scan_out`` in ``func``
      - clk_core
      - 4.0
-     - 4.062
-     - 1.776
+     - 4.033
+     - 1.744
      -
      -
 
@@ -515,7 +516,7 @@ Power grid and power
      - block
      - Block grid and supply pins. VDD and VSS straps, vertical, 2.2 um wide,
        one strap of each net every 75.6 um over the whole core height. In
-       run 19 (release 1.3) there are 33 of each, VSS from x = 43.84 to
+       run 22 (release 1.3) there are 33 of each, VSS from x = 43.84 to
        2,463.04 um and VDD from x = 81.64 to 2,500.84 um.
    * - TopMetal2
      - chip
@@ -539,7 +540,7 @@ The drops of block and chip add, so the specification's 3% per rail is shared
 between them. The block's part is small, and the rest is left to the chip's
 TopMetal2 and the package.
 
-.. list-table:: Power and IR drop, run 19, release 1.3 (sign-off)
+.. list-table:: Power and IR drop, run 22, release 1.3 (sign-off)
    :header-rows: 1
    :widths: 50 50
 
@@ -589,7 +590,7 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
        regional gate is forced on through its ``SCE`` pin. The internal resets
        follow the reset pins, which the tester holds high during the shift.
 
-.. list-table:: Scan chains, run 19, release 1.3 (``reports/scan_chains.txt``)
+.. list-table:: Scan chains, run 22, release 1.3 (``reports/scan_chains.txt``)
    :header-rows: 1
    :widths: 40 60
 
@@ -615,99 +616,34 @@ checked, so patterns should treat the first synchronizer stages as unknown.
 Changes from release 1.2
 ========================
 
-Release 1.3 changes one counter rule. Releases 1.0 to 1.2 counted PH_INSERT
-beside PH_FAIL when a request's own key was dropped at the bound of the
-kick-out chain, where the Lochan-FW interface specification (section Insertion
-and refresh) counts PH_FAIL only. Release 1.3 counts PH_INSERT when the chain
-ends, and not when the entry dropped at the bound is the request's own key.
-No register was added. The place of the request's key during a chain is kept
-in the low eleven bits of the stash refresh register
-(``u_ph_ctrl.stash_hit_remaining_q``), which a chain leaves idle. The
-Lochan-FW plan (section ECO for the PH_INSERT rule (release 1.3)) describes
-the change.
+Release 1.3 changes two behaviours at the ports, and both bring the design to
+the Lochan-FW interface specification.
 
-The LEF, the pins, the ports, the committed SDC files and the scan chains are
-those of release 1.2, and the clock tree and the outline are unchanged. The
-two LEF files are equal line for line (2,291 lines). The ECO's sign-off
-configuration holds ports, pins, pin order, outline, clock tree and placement
-to release 1.2's final database. Its sign-off in run 19 passed every check
-except one goal of the ECO: the detailed router changed the wires of 278 nets,
-about 100 of them neighbours of the change, against 190 for the change alone.
-Two of those neighbours are clock leaf nets of the insert band, and the clock
-figures are those of release 1.2. In the SDC copies written out by the timing
-tool, the ``clk_core`` budgets now refer to another register near the mean
-arrival (``u_parser.stage1_data_q[28]_reg`` in ``func`` and
-``u_offer.hand_q[35]_reg`` in ``shift``, where release 1.2 had
-``u_config.order_count_q[2]_reg`` and ``u_ph_ctrl.plan_drain_remove_q_reg``).
-Nothing else in those copies differs except their date line.
+* PH_INSERT counts when a kick-out chain ends, and not when the entry dropped
+  at the chain's bound is the request's own key (section Insertion and
+  refresh). Releases 1.0 to 1.2 count PH_INSERT beside PH_FAIL in that case.
+* A configuration answer is never dropped (sections Tap and Report messages).
+  While the report queue is full the answer waits in the configuration unit,
+  and ``tap_tready`` falls while more than three answers wait. Releases 1.0 to
+  1.2 drop answers beyond the queue under report backpressure and count them
+  in REPORT_DROP. A chip that holds ``report_tready`` low for long now sees
+  the tap stop once configuration frames arrive, as the specification says.
 
-We compared the instance lists of the two final netlists, without the fill
-cells, and the Liberty models of both releases value by value. Release 1.2's
-views here are run 19's rebuild of it, which gave the same clock and sign-off
-timing figures as run 18, the build of release 1.2's hand-off.
-
-.. list-table:: Netlist, release 1.3 against release 1.2
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Item
-     - Count
-   * - Gates of the change
-     - 85 (34 mux2, 14 inverters, 4 xnor2 and 33 others)
-   * - Fanout buffers (``sg13g2_buf_2``)
-     - 8
-   * - Antenna diodes (``sg13g2_antennanp``)
-     - 1 (160 against 159)
-   * - Cells removed
-     - 2, the replaced next-state logic of ``u_ph_ctrl.evt_insert_q``
-   * - Cells of release 1.2 with another cell type
-     - none
-   * - Cells and macros without fill
-     - 57,182 against 57,090
-
-.. list-table:: Liberty models, release 1.3 against release 1.2
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Item
-     - Slow
-     - Fast
-   * - Values in the timing tables
-     - 3,002
-     - 3,002
-   * - Values that differ
-     - 1,149
-     - 485
-   * - Of these, in the last digit only (0.01 ps)
-     - 1,094
-     - 430
-   * - Largest difference
-     - 5.86 ps (``scan_out[3]``, clock-to-output)
-     - 1.94 ps (``scan_in[4]``, hold)
-   * - Pins, arcs or attributes added or removed
-     - none
-     - none
-
-The 55 values per corner that differ by more than 0.01 ps are all on
-``scan_in[4]`` to ``scan_in[6]``, ``scan_out[3]`` to ``scan_out[5]`` and the
-clock tree path of ``clk_core`` (0.09 ps at slow, 0.76 ps at fast). The
-clock-to-output of ``scan_out[3]`` is up to 5.86 ps shorter than in release
-1.2. The only attribute whose value changes is the cell area, 3,832,999
-against 3,832,994 in both files.
-
-The chip can keep release 1.2's LEF and committed SDC files. Everything else
-is taken from release 1.3's hand-off, the written-out SDC copies included.
+Ports, pin placement rules, outline, constraints, clock structure, trunk plan
+and scan structure are those of release 1.2. The block is laid out afresh from
+release 1.3's RTL with the same flow, so every cell has a new place and the
+timing model, the SPEF, the netlist and the scan chain order are new. The chip
+takes every view from release 1.3's hand-off.
 
 Hand-off views
 ==============
 
-``make handoff`` builds release 1.3's hand-off from the ECO's routed database
-into ``build/lochan_fw_eco/handoff/``, after the ``eco-views`` and ``eco-gds``
-stages. It copies what those stages wrote, writes the trunk table and the
-reports, and commits none of it. The scan chain report is release 1.2's
-stitching report, because the ECO leaves the chains as they are. Each
-corner's Liberty model and SPEF come from an OpenROAD session with only that
-corner loaded.
+``make handoff`` builds the hand-off from the routed database into
+``build/lochan_fw/handoff/``, after the ``views`` and ``gds`` stages. It copies
+what those stages wrote, writes the trunk table and the reports, and commits
+none of it. The scan chain report is the stitching stage's. Each corner's
+Liberty model and SPEF come from an OpenROAD session with only that corner
+loaded.
 
 .. list-table::
    :header-rows: 1
@@ -724,8 +660,7 @@ corner loaded.
      - Timing model at slow_1p08V_125C and at fast_1p32V_m40C, from the
        extracted parasitics
    * - ``lochan_fw.v``
-     - Netlist with the scan chains, after the flow's routed ECO and the
-       functional ECO of release 1.3
+     - Netlist with the scan chains, after the flow's routed ECO
    * - ``lochan_fw_slow.spef``, ``lochan_fw_fast.spef``
      - Parasitics extracted from the routed block
    * - ``sdc/func.sdc``, ``sdc/shift.sdc``

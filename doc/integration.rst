@@ -167,7 +167,7 @@ Liberty model carries.
 Late arrivals include the 5% derate of the constraints. The figures come from
 the trunk table below and from the port reports of the hand-off
 (``reports/ports_slow.txt`` and ``reports/ports_fast.txt``). Sign-off takes
-its own mean over the same registers. In run 19 it read 2.414 ns for
+its own mean over the same registers. In run 22 it read 2.433 ns for
 ``clk_core`` at the slow corner.
 
 The clock checks of the flow (``make clock-checks`` and
@@ -195,15 +195,15 @@ extraction.
      - 124 ps late (``u_gate_offer``)
      - 150 ps
    * - Setup slack of the gate enables, worst
-     - +3.094 ns (``u_gate_sd``)
+     - +3.759 ns (``u_gate_insert``)
      - reported only
    * - Port register skew from the mean, ``clk_core`` in ``func``, worst
        corner (sign-off)
-     - 0.130 ns (slow)
+     - 0.160 ns (slow)
      - 0.5 ns
    * - Port register skew from the mean, every clock, mode and corner
        (sign-off)
-     - 0.130 ns (``shift``, slow)
+     - 0.220 ns (``clk_scan`` in ``shift``, slow)
      - 1.2 ns
 
 The trunk plan (``flow/trunk_plan.tcl``) gives a target at the slow corner for
@@ -531,10 +531,8 @@ sign-off reads). A wider pitch of the chip's straps needs a new block
 analysis, because the Lochan-FW plan (section IR-drop estimate) puts the drop
 of a TopMetal1 strap fed only at its two ends at about 11 mV.
 
-Runs 16 and 17 read 264 feed points a rail, eight on each of the 33 straps, written
-from the frozen grid. Run 15 had read the 248 points of the trial outline,
-which left the two eastern straps of each rail unfed, and its worst drops
-were the same.
+Sign-off reads 264 feed points a rail, eight on each of the 33 straps, written
+from the frozen grid.
 
 The drops of block and chip add, so the specification's 3% per rail is shared
 between them. The block's part is small, and the rest is left to the chip's
@@ -548,15 +546,15 @@ TopMetal2 and the package.
      - Value
    * - Power at the workload (final netlist, extracted parasitics, testbench
        workload at 125 MHz, typical corner)
-     - 69.12 mW
+     - 69.59 mW
    * - Clock network, part of the above
-     - 24.87 mW
+     - 25.43 mW
    * - SRAM macros, part of the above
      - 18.69 mW
    * - Static IR drop, VDD
-     - 1.11 mV (0.093% of 1.20 V)
+     - 1.13 mV (0.095% of 1.20 V)
    * - Static IR drop, VSS
-     - 1.49 mV (0.124%)
+     - 1.54 mV (0.128%)
    * - Share of the 3% limit used by the block (36 mV at 1.20 V)
      - about 4%
 

@@ -90,3 +90,63 @@ than release 1.2's run 18:
 The offer and SD gates now land late against the plan, and the latest register sits behind the
 offer gate. No tree setting was changed between the runs, so the difference comes from the new
 netlist's placement; which cells of the offer branch lengthened it was not traced.
+
+Sign-off
+--------
+
+::
+
+    PASS  slack        42 of 42 items passed, 99 s
+    PASS  drc          3 of 3 items passed, 2579 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lochan_fw: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures, release 1.2 (run 18) and release 1.3 (run 22)
+   :header-rows: 1
+
+   * - Figure
+     - Run 18
+     - Run 22
+   * - Setup, func, slow / typ / fast (ns)
+     - +0.222 / +1.586 / +2.216
+     - +0.290 / +1.618 / +2.231
+   * - Hold, func, slow / typ / fast (ns)
+     - +0.326 / +0.199 / +0.109
+     - +0.372 / +0.211 / +0.114
+   * - Setup, shift, slow (ns)
+     - +18.343
+     - +18.299
+   * - Logic cells (sign-off's count)
+     - 37,170
+     - 37,440
+   * - Cell area (um2)
+     - 1,037,180
+     - 1,034,188
+   * - Wire length (um)
+     - 4,056,400
+     - 4,049,348
+   * - Power at the workload (mW)
+     - 69.09
+     - 69.59
+   * - IR drop, VDD / VSS (mV)
+     - 1.11 / 1.49
+     - 1.13 / 1.54
+   * - DRC time (s)
+     - 3,278
+     - 2,579
+
+The worst setup path is ``u_ph_ctrl.entry_key_q[29]`` into ``u_lookup.push_hit_q``, and the worst
+hold path the scan link ``u_parser.stage2_data_q[66]`` to ``[76]`` at the fast corner. Mutants: 27 of
+30 and 16 of 20 in control logic caught, the same survivors as on release 1.2. Coverage: lines
+99.3%, branches 98.4%.
+
+Own checks and release run
+--------------------------
+
+Every own script that ``make signoff`` runs passed, and each failed on its bad input as it must:
+the clock checks (above) and their damaged copy, the scan flush (8 chains, 0 mismatches; 256 with
+chain 0 broken), the four-state simulation (and its failure with a reset removed), the gate enables
+(+3.759 ns at ``u_gate_insert`` to +4.742 ns at ``u_gate_lookup``) and the hand-off with its three bad
+inputs. ``make signoff`` exited 0 after 10,716 s. The release run, ``signoff run
+signoff/lochan_fw.toml --release`` on commit d3f41a0 with run 22's build, gave ``SIGNOFF PASS
+lochan_fw: 30 passed`` with the record compared (19 of 19).

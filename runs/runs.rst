@@ -273,3 +273,25 @@ repaired. Cell counts are logic cells (flops and clock gates included, buffers a
      - clean (2,820 s); 29 held-route markers, none a miss of the kit's tables
      - 52.8% (sign-off)
      - ``20_held_route.rst``
+   * - 21
+     - release 1.3 (PH_INSERT rule, answers never dropped)
+     - make signoff from a clean clone of 48980f3; stopped at global route with RSZ-3006 (design repair in front of the dont_touch port buffer of tap_tready)
+     - 37,440 (synthesis)
+     - -2.434 at global route before repair; +0.291 after the tree
+     - 
+     - -0.049 at global route before repair
+     - 0
+     - not run
+     - 
+     - ``21_global_route_port_buffer.rst``
+   * - 22
+     - as run 21
+     - make signoff from a clean clone of 736cf80 with an empty build folder, nothing resumed; design repair may buffer in front of a port buffer; SIGNOFF PASS
+     - 37,440 (sign-off's count)
+     - +0.290 (sign-off); +0.044 own extraction before repair; +0.021 at global route
+     - 0 (sign-off; 0 at global route)
+     - all hold checks pass (sign-off), worst +0.114 (func and shift, fast); -0.007 own extraction before repair; +0.128 at global route
+     - 0
+     - clean (2,579 s); 0 router markers
+     - 52.7% (sign-off)
+     - ``22_release_1_3.rst``

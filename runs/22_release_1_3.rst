@@ -54,9 +54,18 @@ The stages took 7,621 s together.
 
 The stash compares ended global route at +0.205 ns, against +0.494 ns in run 18, although they
 are repaired there to 0.55 ns: the first repair stopped with RSZ-0062 on
-``u_lookup.stash_hit_q_reg``. Run 18 lost up to 0.521 ns on them from this estimate to the
-extraction. In run 22 the first extraction read +0.044 ns over the whole design, so they lost less
-here, but the gap on these paths was not measured (``make estimate-gap`` was not run).
+``u_lookup.stash_hit_q_reg``. ``make estimate-gap``, run afterwards on a copy of run 22's build
+(runs/22_estimate_gap.txt), times the ten worst paths of the first extraction again on the
+global-route estimate of ``7_grt.odb``. Three of them end at stash compare registers, from
+``u_ph_ctrl.compare_own_q``, and lost 0.224 to 0.238 ns, against up to 0.521 ns in run 18. The
+offer's compares from ``u_timebase.now_q`` into ``u_offer.hand_q`` read 0.28 to 0.35 ns better on
+the extraction than on the estimate.
+
+::
+
+    | u_ph_ctrl.compare_own_q_reg/Q | u_lookup.stash_hit_q_reg/D       | +0.402        | +0.164          | -0.238          |
+    | u_ph_ctrl.compare_own_q_reg/Q | u_ph_ctrl.stash_hit_q[2]_reg/D   | +0.589        | +0.352          | -0.237          |
+    | u_ph_ctrl.compare_own_q_reg/Q | u_ph_ctrl.stash_match_q[2]_reg/D | +0.661        | +0.437          | -0.224          |
 
 Clock tree
 ----------

@@ -55,8 +55,9 @@ Open:
   0.487 ns against 0.6, and the offer gate 124 ps late against a tolerance of 150 ps. No tree setting
   changed, and the cause in the new placement was not traced.
 - The stash compares ended global route at +0.205 ns, against their repair target of 0.55 ns (the repair
-  stopped with RSZ-0062). Run 18 lost up to 0.521 ns on them from that estimate to the extraction; run 22
-  met setup at sign-off (+0.290 ns), but the gap on these paths was not measured.
+  stopped with RSZ-0062). Three of them among run 22's ten worst paths lost 0.224 to 0.238 ns from the
+  estimate to the extraction (runs/22_estimate_gap.txt), against up to 0.521 ns in run 18, and sign-off met
+  setup at +0.290 ns; the margin at global route does not cover run 18's worst gap.
 - Mutants: three of 30 and four of 20 in control logic survive, each with its reason in doc/plan.rst (Test).
 - The design is 37,440 logic cells against the plan's estimate of about 31,000 at the smallest stash depth.
 - In releases 1.0 to 1.2 the PH_INSERT and report-drop deviations stand.

@@ -608,9 +608,9 @@ processed in the order in which they arrived, each after its last beat has
 been stored, and the entries of a message in their order.
 
 A message holds its queue place until the engine has finished it. From the
-first cycle in which the message is at the head of the queue, and while the
-parser writes no beat into the buffer, the engine takes at most the sum of
-these terms:
+later of the cycle after its last beat and the cycle in which the message
+ahead of it is finished, and while the parser writes no beat into the buffer,
+the engine takes at most the sum of these terms:
 
 .. list-table:: Engine time per message
    :header-rows: 1

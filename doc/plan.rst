@@ -1925,7 +1925,7 @@ in REPORT_DROP. The stats clock stays on while an answer
 waits, and the assertion ``a_answer_kept`` in the report unit checks that a
 granted answer enters the queue. The bench run ``report_stall``
 (``+test=backpressure +then=report_stall``) holds ``report_tready`` low while
-ten SET_POLICY frames arrive from port 10, checks that the tap stops, and
+eleven SET_POLICY frames arrive from port 10, checks that the tap stops, and
 after the release reads every ACK in order and REPORT_DROP as 0.
 
 ECO scripts for release 1.2
